@@ -75,12 +75,19 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 8000
 
+# The chip's ports are its bond pads on TopMetal2, so signal layers (Metal1 to
+# Metal5) are held by the floorplan rules, not here.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
 density = true
+
+# DIE OUTLINE
+# 52% core utilization of 2.29 mm2 of cells and macros at RTL freeze, die 1.4 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 7950000
 
 # THROUGHPUT AND LATENCY
 [[goal]]
