@@ -9,6 +9,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/lacewing.toml
 
 .PHONY: all test bench early checks-layout own-checks signoff clean-build
+.PHONY: pinout
 
 all: place
 
@@ -54,6 +55,11 @@ own-checks:
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(LACEWING_BUILD)/6_final.v || status=1; \
 	$(MAKE) checks-layout || status=1; \
 	exit $$status
+
+# PINOUT
+# The DEF is read as it stands and is no prerequisite, so that a pinout never starts a layout run.
+pinout:
+	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def --out doc/pinout.rst
 
 # FULL SIGN-OFF
 # Every stage from the sources to the GDS, the sign-off command and our own checks.
