@@ -365,7 +365,7 @@ def check_interface(pads, ports):
 
 def check_specification(by_edge, slots, counts):
     for edge in EDGES:
-        placed = [pad.get("slot_name") for pad in by_edge[edge]]
+        placed = [pad.get("slot_name") or f"{pad['name']} with no signal" for pad in by_edge[edge]]
         listed = slots[edge]
         for slot in range(max(len(placed), len(listed))):
             have = placed[slot] if slot < len(placed) else "no pad"
@@ -495,7 +495,7 @@ def main():
     check_specification(by_edge, slots, counts)
 
     if failures:
-        print(f"pinout FAIL {len(failures)} problems, nothing written")
+        print(f"pinout FAIL {len(failures)} problem{'s' if len(failures) != 1 else ''}, nothing written")
         return 1
     if arguments.out:
         write_pinout(arguments.out, by_edge, die, arguments)
