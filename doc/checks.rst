@@ -159,6 +159,71 @@ A run that shows no sample with ``spi_cs_n`` high, no forwarded clock or no
 ``out_valid`` pulse fails too, so that a bench stuck in reset cannot pass.
 The same bench runs on the RTL and on the synthesized netlist.
 
+Pinout
+------
+
+``scripts/pinout.py`` writes the pinout of the hand-off, ``doc/pinout.rst``,
+from the final DEF and checks the pad ring on the way. A pad cell is a
+component whose LEF class is an input, output or power pad, and its edge is
+the die edge nearest its centre. Its bond pad is the ``bondpad_70x70`` on the
+same edge whose centre lies within the pad cell's width, on the die side. The
+signal is the port on the bond pad's net. The script fails, writes nothing and
+exits 1 when:
+
+- the DEF does not hold exactly 68 pad cells, a pad cell has no bond pad or
+  more than one, or a bond pad belongs to no pad cell
+- the order of an edge differs from the slot table in the section Pad ring of
+  the specification, or the pad counts of an edge differ from its count table
+- a signal pad's edge, direction or pad cell differs from the port table in
+  the section Ports of the interface description, or a port is on no pad or
+  on more than one
+- a supply pad is bonded to a net other than the rail of its cell, or an
+  output cell's name gives no drive strength
+
+The script takes the cell sizes from the platform's pad and bond pad LEFs and
+the die from the DEF, so the smaller die of the next layout needs no change.
+It does not hold the bond pad pitch or the gaps between pads to the section
+Pad ring. The final DEF has 90.0 um between bond pad centres on the east edge
+(10 um gaps) and the die is 2,400 x 3,360 um, where that section gives 90.8 um
+and the floorplan section a die of 2,410 x 3,374 um. The pinout is written by
+``make pinout`` and is not part of the landing check or of ``make signoff``.
+
+The cases in ``tests/cases/pinout`` are the pad ring of the final DEF, cut out
+by ``cut_ring.py``, and two copies of it with a fault. A bad case::
+
+    $ python3 scripts/pinout.py --def tests/cases/pinout/ring_swapped.def
+    pinout FAIL west slot 4 holds adc_data[3] in the DEF, adc_data[2] in the specification
+    pinout FAIL west slot 5 holds adc_data[2] in the DEF, adc_data[3] in the specification
+    pinout FAIL 2 problems, nothing written
+    $ echo $?
+    1
+
+These runs used the script of commit ``03b817b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Outcome
+   * - ``make pinout``
+     - ``build/lacewing/6_final.def``, die 2,400 x 3,360 um
+     - pass, 68 pads each with one bond pad, ``doc/pinout.rst`` written
+   * - good case
+     - ``ring_good.def``
+     - pass
+   * - two pads exchanged
+     - ``ring_swapped.def``, ``u_pad_adc_data_2`` and ``u_pad_adc_data_3``
+       with their bond pads in each other's place
+     - fail, west slots 4 and 5, exit 1
+   * - bond pad missing
+     - ``ring_bond_missing.def``, no bond pad on ``u_pad_rst_n``
+     - fail, 67 bond pads for 68 pad cells, ``u_pad_rst_n`` without a bond
+       pad, ``rst_n`` on no pad, north slot 5 without a signal, exit 1
+   * - trial of the smaller die
+     - ``build/next/placed.def``, a placed DEF at 2,380 x 3,332 um, read only
+     - pass, smallest bond pad pitch 89.0 um on the east edge
+
 Results
 -------
 
