@@ -1,5 +1,7 @@
 // Chip top: pad ring around the core.
-module lacewing (
+module lacewing #(
+    parameter NUM_BANDS = 4
+) (
     input          adc_clk,
     input  [11:0]  adc_data,
     input          adc_chan,
@@ -136,7 +138,7 @@ module lacewing (
     assign out_clk_core = adc_clk_core;
 
     lacewing_core #(
-        .NUM_BANDS(4)
+        .NUM_BANDS(NUM_BANDS)
     ) u_core (
         .clk(adc_clk_core),
         .sck(spi_sck_core),

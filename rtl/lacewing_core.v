@@ -18,6 +18,15 @@ module lacewing_core #(
     output wire        irq
 );
 
+    // BAND COUNT
+    // Elaboration stops outside 3 to 4 bands. The host map gives the memory band
+    // two address bits (addr[11:10]), so a fifth band could not be reached.
+    generate
+        if ((NUM_BANDS < 3) || (NUM_BANDS > 4)) begin : g_band_count
+            $error("NUM_BANDS = %0d is not supported, the host address map holds 3 or 4 bands", NUM_BANDS);
+        end
+    endgenerate
+
     // RESETS
     wire core_rst_n;
     wire mem_quiesce;
