@@ -24,11 +24,11 @@ around the core module ``lacewing_core``. Some 40,000 cells and 11 SRAMs fit
 one place-and-route run, a single level keeps the whole IR-drop budget for the
 chip, and timing needs no stitching across a boundary.
 
-The number of bands is the parameter ``NUM_BANDS``, set to 4. Values from 3 to
-5 are accepted. Each band has a frame buffer and an accumulator macro, and the
-engine has two banks and a window macro, so the chip holds 2 x NUM_BANDS + 3
-macros. Band b runs at 3.125 MHz / 16^b per channel, and its bins lie 1/1,024
-of that apart.
+The number of bands is the parameter ``NUM_BANDS`` of the top ``lacewing``,
+set to 4, and the design can also be built with 3. Each band has a frame buffer
+and an accumulator macro, and the engine has two banks and a window macro, so
+the chip holds 2 x NUM_BANDS + 3 macros. Band b runs at 3.125 MHz / 16^b per
+channel, and its bins lie 1/1,024 of that apart.
 
 .. list-table::
    :header-rows: 1
@@ -36,15 +36,29 @@ of that apart.
    * - NUM_BANDS
      - Macros
      - Bin spacing of the lowest band
+     - Cells at synthesis
    * - 3
      - 9
      - 11.9 Hz
+     - 37,603
    * - 4
      - 11
      - 0.75 Hz
-   * - 5
-     - 13
-     - 0.047 Hz
+     - 39,127
+
+Five bands are not supported, although the plan allowed them. The host reaches
+a band's frame buffer and accumulator through a band field of two bits in the
+word address (addr[11:10], Address map section of the Lacewing-PNA interface),
+so a fifth band would have no host address. Room for it would move the memory
+regions of the four-band map, and we keep that map as frozen. Elaboration
+therefore stops with an error for any value other than 3 or 4.
+
+The cell counts come from the synthesis script at commit ``33cb142``, run with
+the top parameter set to each value. The testbench is written for four bands
+and takes no parameter. A copy of it with the band count, the ID value and the
+top parameter set to 3 passes its latency, bands, frames and scan runs. Its
+workload, host and resets runs fail only on checks that address band 3, which
+a three-band chip does not have.
 
 The floorplan below is drawn for four bands. Another value needs new macro
 rows.
@@ -140,9 +154,9 @@ registers among them, and these now stand for the design.
 
 Scan, the clock tree and timing repair add to this. The first placed run had
 44,413 cells before the clock tree, well above the 31,000 that the chip was
-sized for. One step of NUM_BANDS would move only about 300 cells and two
-macros, and away from 11 macros, so NUM_BANDS stays at 4 and the floorplan
-follows the synthesized size, with no function added or cut.
+sized for. One step of NUM_BANDS moves about 1,500 cells and two macros, and
+away from 11 macros, so NUM_BANDS stays at 4 and the floorplan follows the
+synthesized size, with no function added or cut.
 
 SRAMs, clock gates and synchronizers are used only through wrappers
 (``sram_1p_1024x32``, ``sram_2p_512x32``, ``sram_1p_512x64``,
@@ -1189,3 +1203,9 @@ From here on a change of function is made as an ECO: the frozen RTL and
 scripts stay as they are, and the change is a patch in ``eco/`` that the
 Makefile applies to a copy, with its own sign-off configuration. The die
 area at freeze is 2,400 x 3,360 um (8.064 mm2).
+
+Commit ``33cb142`` makes ``NUM_BANDS`` a parameter of the chip top and stops
+elaboration outside 3 to 4 bands, because the host address map has no room for
+a fifth band. At NUM_BANDS = 4 its synthesized netlist is byte for byte the
+frozen one, and the equivalence checker proves it equal to the frozen RTL
+(EQUIVALENT).
