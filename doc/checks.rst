@@ -18,7 +18,7 @@ one from ``tests/cases/checks``.
    * - ``scripts/supply_em.py``
      - every supply wire and via below 60% of the LEF's DC limit at 1.25
        times the workload's power
-     - ``supply_em_worst_ratio``
+     - ``supply_em_derated_ratio``
    * - ``scripts/clock_trunk.py``
      - ``adc_clk`` trunk at least twice the default width, current below
        60% of the same limit
@@ -30,7 +30,9 @@ one from ``tests/cases/checks``.
      - no control output unknown after reset, RTL and netlist
      - ``xprop_unknown_samples``
 
-The ratios are to the full LEF limit, so the targets fail at 0.6 and above.
+The supply EM ratio is to the derated limit (60% of the LEF's), so it fails
+at 1.0 and above. The clock trunk's ratios are to the full LEF limit and fail
+at 0.6 and above.
 Pad counts per edge and the die aspect are held by the floorplan check and
 are not repeated here. The simulator command lines are in ``tools/checks.mk``.
 
@@ -68,30 +70,86 @@ layer).
 
 The header of a current file is read by name. The script knows the columns
 layer, two end points and current of each node pair (``Node0 Layer`` to
-``Current``, or ``layer``, ``x0`` and so on), with an optional width, and
-refuses any other column. We have not yet seen the sign-off command's own
-file, because no routed database existed when the script was written. The
-column names accepted now are those of the router's own grid analysis
-(``analyze_power_grid -em_outfile``), which we ran on the early sign-off
-database of the placed design to try the matching on real geometry.
+``Current``, as the sign-off command writes them, or ``layer``, ``x0`` and so
+on), with an optional width, and refuses any other column. A line with the
+wrong number of fields, a value that is not a finite number, or a layer that
+is not a metal of the technology LEF fails the check, and so does a missing
+file.
 
-When a file gives no width, the script takes it from the DEF of the same run
-(``build/signoff/lacewing/layout/final.def``):
+The current files give no width, so the script takes the geometry from the
+DEF of the same run (``build/signoff/lacewing/layout/final.def``): the net's
+special wires, its via arrays, and the supply pins of placed cells, pads and
+SRAMs from their LEFs.
 
-- A wire segment is covered by the net's special wires, the metal of its
-  vias, and the supply pins of placed cells, pads and SRAMs from their LEFs.
-  Its width is the narrowest width along it of the widest shape at each
-  point. A slanted piece inside a pin takes the smaller side of the shape at
-  its ends.
-- A via segment between two layers is matched to the via arrays of the cut
-  layer between them within 5 um of either node, and the smallest array
-  gives the cut count. The segment's current is taken through that array
-  alone.
-- A segment that no shape covers fails the check, and the first ten are
-  printed.
+- A wire segment takes the width across it of the widest shape that holds
+  both its ends. Where no single shape holds it, the width is the narrowest
+  along it of the widest shape at each point, and a slanted piece inside a
+  pin takes the smaller side of the shape at its narrower end.
+- The grid analysis splits one via array into many connections between nodes
+  of its two metals. Each via segment goes to the array of the cut layer
+  between its metals that lies nearest both its nodes, within 5 um, and the
+  array's current is the sum of its connections' currents, against the
+  array's cut count. The sum of magnitudes errs high where current circulates
+  through an array.
+- A segment that no shape covers, or a via segment with no array, fails the
+  check, and the first ten are printed.
 
-The script prints the worst ratio of each layer and net with its current,
-width or cuts and location, then ``FIGURE supply_em_worst_ratio``.
+Shapes are matched in numpy through a join on 2 um bins (10 um on Metal5 and
+the top metals). The landed layout, with 2.1 million segments, takes under a
+minute and 0.7 GB.
+
+Every segment is named by the structure it lies on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Shapes
+   * - pad connections
+     - special wires that reach outside the net's core ring box, and via
+       arrays that do
+   * - pad cells
+     - supply pins of pad cells and bond pads, from their LEFs
+   * - ring
+     - ``SHAPE RING`` wires and the TopVia2 arrays on them
+   * - stripes
+     - other TopMetal1 and TopMetal2 wires and the TopVia2 arrays between them
+   * - SRAM straps
+     - Metal5 wires over a placed SRAM, and the Via4 and TopVia1 arrays on them
+   * - SRAM pins
+     - SRAM supply pins, from their LEFs
+   * - stacks
+     - the other via arrays (Metal1 to TopMetal1) and their metal
+   * - rails
+     - ``SHAPE FOLLOWPIN`` wires
+   * - cell pins
+     - standard cell supply pins, where no special wire holds the segment
+
+A segment takes the structure of the widest special wire or via metal that
+holds it, or else of the widest pin. So a strap's via that lands on a pad
+cell's bus makes that bit of the bus a pad connection.
+
+The script prints the worst ratio per layer and per structure, with the
+number of segments, and the ten worst places with their net, current, width
+or cuts and coordinates, then ``FIGURE supply_em_derated_ratio``. Given
+``--out DIR`` it writes the same figures to ``DIR/supply_em.csv``, one row per
+layer, structure and worst place.
+
+The good and bad cases run from the repository's root, and the first passes
+while every other fails with its own message::
+
+    CASES=tests/cases/checks
+    CASE_LEF="--tech-lef $CASES/tech_excerpt.lef --lef $CASES/tech_excerpt.lef"
+    python3 scripts/supply_em.py --ir-dir $CASES/em_good --def $CASES/em_small.def $CASE_LEF
+    for name in em_bad em_array em_header em_parse em_layer em_unmatched em_missing; do
+        python3 scripts/supply_em.py --ir-dir $CASES/$name --def $CASES/em_small.def $CASE_LEF \
+            && echo "$name passed, which it must not"
+    done
+
+The whole layout runs with the kit's LEFs::
+
+    python3 scripts/supply_em.py --ir-dir build/signoff/lacewing/ir \
+        --def build/signoff/lacewing/layout/final.def --out build/supply_em
 
 Clock trunk
 -----------
@@ -264,17 +322,29 @@ netlists present at the time.
      - fail, 1,264 of 1,319 samples with ``out_valid`` unknown
    * - supply EM, good case
      - ``em_good`` with ``em_small.def`` and ``tech_excerpt.lef``
-     - pass, worst ratio 0.426 (Metal1)
+     - pass, 0.710 of the derated limit (Metal1)
    * - supply EM, bad cases
-     - ``em_bad`` (0.625 on Metal1), ``em_header`` (unknown column),
-       ``em_unmatched`` (segment off every wire), a missing folder
+     - ``em_bad`` (1.042 on Metal1), ``em_array`` (one via array split
+       into three connections, 1.172 on Via1 while each alone is 0.39),
+       ``em_header`` (unknown column), ``em_parse`` (a current of ``0.3
+       mA``), ``em_layer`` (Metal3, which the excerpt lacks),
+       ``em_unmatched`` (segment off every wire), ``em_missing`` (no folder)
      - fail, each with its own message
    * - supply EM, early database
      - the router's grid analysis of VDD on the early sign-off database,
        not the sign-off command's file
-     - every one of 356,663 segments matched, worst ratio 1.41 on a Metal1
-       piece inside a cell pin, 0.27 on the wider metals (not a sign-off
-       figure)
+     - every one of 356,663 segments matched, worst ratio 1.41 of the full
+       LEF limit on a Metal1 piece inside a cell pin, 0.27 on the wider
+       metals (not a sign-off figure, earlier version of the script)
+   * - supply EM, first routed layout
+     - ``build/signoff/lacewing`` (no decap cells), 796,089 segments
+     - pass, 0.356 of the derated limit on a Metal1 cell pin, in 19 s (the
+       earlier version gave the same worst segment in 6 minutes)
+   * - supply EM, landed layout
+     - sign-off run of the layout of commit ``3eb4716`` with 125,000 decap
+       cells, 2,132,671 segments
+     - pass, 0.423 of the derated limit on a Metal1 cell pin, in 55 s (the
+       earlier version ran past 15 minutes)
    * - clock trunk, good case
      - ``trunk_good.def`` with ``trunk.spef`` and ``trunk_cells.lib``
      - pass, width ratio 2.0, current ratio 0.483 (load of 48 fF)
@@ -285,9 +355,8 @@ netlists present at the time.
 Not yet run
 -----------
 
-- Supply EM and the clock trunk on the sign-off run of a routed database,
-  which did not exist yet. The current file's header may need its names
-  added to the script once it is seen.
+- The clock trunk on the sign-off run of a routed database, which did not
+  exist yet.
 - The scan simulation on the final netlist with the chain file of the stitch
   step, which did not exist yet. It ran on the placed netlist with lengths
   copied from the stitch log.
