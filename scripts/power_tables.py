@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Write the tables of the power integrity notes from a sign-off report and the supply EM figures."""
+
+import argparse
+import csv
+import json
+import re
+import sys
+
+POWER_SCALE = 1.25
+LIMIT_SHARE = 0.60
+DROP_TARGET_PCT = 2.0
+
+
+def fail(message):
+    print(f"power_tables: FAIL, {message}")
+    sys.exit(1)
+
+
+def table(headers, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [headers] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines) + "\n"
+
+
+def heading(text):
+    return f"{text}\n{'~' * len(text)}\n"
+
+
+# POWER BY GROUP
+def power_rows(figures):
+    try:
+        groups = [("cells (sequential and combinational)",
+                   figures["sequential_power_mw"] + figures["combinational_power_mw"]),
+                  ("clock tree", figures["clock_power_mw"]),
+                  ("SRAMs", figures["macro_power_mw"]),
+                  ("pads", figures["pad_power_mw"])]
+        total = figures["power_mw"]
+    except KeyError as error:
+        fail(f"the report has no power figure {error}")
+    if abs(sum(value for _, value in groups) - total) > 0.01:
+        fail(f"the groups add up to {sum(value for _, value in groups):.2f} mW, not {total:.2f} mW")
+    rows = [[name, f"{value:.2f}", f"{value * POWER_SCALE:.2f}", f"{value / total:.0%}"] for name, value in groups]
+    rows.append(["total", f"{total:.2f}", f"{total * POWER_SCALE:.2f}", "100%"])
+    return rows
+
+
+# DERATED LIMITS
+def limit_rows(path):
+    rows = []
+    layer = kind = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split("#")[0].split()
+            if len(words) == 2 and words[0] == "LAYER" and layer is None:
+                layer = words[1]
+            elif layer and words[:1] == ["TYPE"]:
+                kind = words[1]
+            elif layer and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+                value = float(words[2])
+                unit = "mA/um" if kind == "ROUTING" else "mA per cut"
+                rows.append([layer, f"{value:g} {unit}", f"{value * LIMIT_SHARE:g} {unit}"])
+            elif layer and words[:2] == ["END", layer]:
+                layer = kind = None
+    if not rows:
+        fail(f"{path} holds no DCCURRENTDENSITY")
+    return rows
+
+
+# STATIC IR DROP
+def drop_rows(report):
+    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    rows = []
+    for item in items:
+        found = re.match(r"drop/(\S+)", item["name"])
+        figure = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (.*)", item["text"])
+        if not found or not figure:
+            continue
+        percent, limit, millivolts, where = figure.groups()
+        rows.append([found.group(1), f"{float(millivolts):.2f}", f"{float(percent):.3f}",
+                     f"{float(millivolts) * POWER_SCALE:.2f}", f"{float(percent) * POWER_SCALE:.3f}",
+                     f"{DROP_TARGET_PCT:g}", where])
+    if not rows:
+        fail("the report has no ir drop item")
+    return rows
+
+
+# SUPPLY EM
+def em_rows(path, kind):
+    rows = []
+    with open(path, newline="") as handle:
+        for entry in csv.DictReader(handle):
+            if entry["table"] != kind:
+                continue
+            carrier = f"{entry['cuts']} cuts" if entry["cuts"] else f"{float(entry['width_um']):.3f} um"
+            place = f"({float(entry['x0']):.2f}, {float(entry['y0']):.2f})"
+            if entry["x0"] != entry["x1"] or entry["y0"] != entry["y1"]:
+                place += f" to ({float(entry['x1']):.2f}, {float(entry['y1']):.2f})"
+            first = [entry["name"]] if kind != "worst" else [entry["name"], entry["layer"]]
+            last = [entry["structure"] if kind == "layer" else entry["layer"]] if kind != "worst" else [entry["structure"]]
+            count = [entry["segments"]] if kind != "worst" else []
+            rows.append(first + count + [f"{float(entry['ratio']):.3f}", entry["net"],
+                                         f"{float(entry['current_ma']):.3f}", carrier] + last + [place])
+    if not rows:
+        fail(f"{path} has no {kind} rows")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", default="build/signoff/new_layout/report.json")
+    parser.add_argument("--em", default="build/supply_em/supply_em.csv", help="CSV of scripts/supply_em.py --out")
+    parser.add_argument("--tech-lef", default="/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
+    parser.add_argument("--out", default="doc/power_integrity_tables.rst")
+    args = parser.parse_args()
+    try:
+        with open(args.report) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {args.report}: {error}")
+
+    parts = [".. Generated by scripts/power_tables.py from a sign-off report.json and the supply EM script's\n"
+             "   supply_em.csv. Do not edit.\n"]
+    parts.append(".. power-start\n")
+    parts.append(heading("Power by group"))
+    parts.append(table(["Group", "Workload (mW)", "At 1.25 times (mW)", "Share"], power_rows(report.get("figures", {}))))
+    parts.append(".. limits-start\n")
+    parts.append(heading("Derated current limits"))
+    parts.append(table(["Layer", "LEF DC limit", "60% of it"], limit_rows(args.tech_lef)))
+    parts.append(".. drop-start\n")
+    parts.append(heading("Static IR drop"))
+    parts.append(table(["Rail", "Workload (mV)", "Workload (%)", "At 1.25 times (mV)", "At 1.25 times (%)",
+                        "Target (%)", "Worst instance"], drop_rows(report)))
+    parts.append(".. em-start\n")
+    columns = ["Segments", "Ratio", "Net", "Current (mA)", "Width or cuts"]
+    parts.append(heading("Supply EM per layer"))
+    parts.append(table(["Layer"] + columns + ["Structure", "Place (um)"], em_rows(args.em, "layer")))
+    parts.append(heading("Supply EM per structure"))
+    parts.append(table(["Structure"] + columns + ["Layer", "Place (um)"], em_rows(args.em, "structure")))
+    parts.append(heading("Worst places"))
+    parts.append(table(["Rank", "Layer", "Ratio", "Net", "Current (mA)", "Width or cuts", "Structure", "Place (um)"],
+                       em_rows(args.em, "worst")))
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(parts))
+    print(f"power_tables: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
