@@ -28,14 +28,15 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
 # The core's lower left lies on the 0.48 um site and 3.78 um row grids.
-export DIE_AREA = 0 0 2400.00 3360.00
-export CORE_AREA = 349.92 351.54 2050.08 3005.10
+export DIE_AREA = 0 0 2380.00 3332.00
+export CORE_AREA = 349.92 351.54 2029.92 2978.64
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/grid.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pad_straps.tcl
 export DONT_BUFFER_PORTS = 1
 export DONT_USE_CELLS += sg13g2_IOPad*
 

@@ -61,22 +61,24 @@ lassign [macro_size $accum0] accum_width accum_height
 lassign [macro_size $window] window_width window_height
 
 # TRANSFORM GROUP, SOUTH
-# The lower row is mirrored so that its pins face the channel above it.
+# The lower row is mirrored so that its pins face the channel above it. No
+# signal crosses it, so it takes the wider macros, and the upper row, which
+# the wires between the channel and the middle band cross, keeps the widest gaps.
 put_macro $bank1 $core_x0 $core_y0 MX
-put_macro $window [expr {$core_x1 - $window_width}] $core_y0 MX
-set frame2_x [expr {($core_x0 + $bank_width + $core_x1 - $window_width - $frame_width) / 2.0}]
+put_macro $frame1 [expr {$core_x1 - $frame_width}] $core_y0 MX
+set frame2_x [expr {($core_x0 + $bank_width + $core_x1 - 2 * $frame_width) / 2.0}]
 put_macro $frame2 $frame2_x $core_y0 MX
 
-set lower_top [expr {$core_y0 + max($bank_height, $frame_height, $window_height)}]
+set lower_top [expr {$core_y0 + max($bank_height, $frame_height)}]
 set upper_y [expr {$lower_top + $transform_channel}]
 put_macro $bank0 $core_x0 $upper_y R0
-put_macro $frame1 [expr {$core_x1 - $frame_width}] $upper_y R0
-set frame0_x [expr {($core_x0 + $bank_width + $core_x1 - 2 * $frame_width) / 2.0}]
+put_macro $window [expr {$core_x1 - $window_width}] $upper_y R0
+set frame0_x [expr {($core_x0 + $bank_width + $core_x1 - $window_width - $frame_width) / 2.0}]
 put_macro $frame0 $frame0_x $upper_y R0
 
 # MIDDLE BAND
 # The last frame buffer sits above the transform group with its pins up, toward the band decimator.
-set upper_top [expr {$upper_y + max($bank_height, $frame_height)}]
+set upper_top [expr {$upper_y + max($bank_height, $frame_height, $window_height)}]
 put_macro $frame3 [expr {($core_x0 + $core_x1 - $frame_width) / 2.0}] [expr {$upper_top + $macro_halo}] MX ceil
 
 # AVERAGER GROUP, NORTH

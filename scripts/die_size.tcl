@@ -1,15 +1,11 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh scripts/die_size.tcl ?cell_area_um2 cells flops? ?num_bands?
-# The defaults are the first synthesis of the chip. The plan gives 750000 32500 6500.
+# Usage: tclsh scripts/die_size.tcl ?cell_area_um2? ?num_bands?
+# The default is the standard-cell area of the routed chip at RTL freeze, with
+# scan, clock tree and repair buffers, and without fillers and decaps.
 
 # INPUTS
-set cell_area_synth [expr {[llength $argv] > 0 ? [lindex $argv 0] : 626331.0}]
-set synth_cells     [expr {[llength $argv] > 1 ? [lindex $argv 1] : 39180}]
-set flops           [expr {[llength $argv] > 2 ? [lindex $argv 2] : 6389}]
-set num_bands       [expr {[llength $argv] > 3 ? [lindex $argv 3] : 4}]
-set flop_area       48.99   ;# sg13g2_dfrbpq_1
-set scan_flop_area  63.50   ;# sg13g2_sdfrbpq_1
-set tree_and_repair 1.15
+set cell_area_placed [expr {[llength $argv] > 0 ? [lindex $argv 0] : 782000.0}]
+set num_bands       [expr {[llength $argv] > 1 ? [lindex $argv 1] : 4}]
 set utilization     0.52
 set aspect          1.40    ;# die height over die width
 set seal_ring       70.0
@@ -18,9 +14,10 @@ set pad_depth       180.0
 set pad_width       80.0
 set core_ring       30.0
 set halo            40.0
-set min_core_width  1700.0  ;# the macro rows need it
+set north_signals   20.0    ;# channel between the halos of the upper averager pair
 set channel_cells   15452   ;# transform cells of the first synthesis, less averager, accumulators and host port
 set decimator_cells 2570
+set synth_cells     39180
 
 # MACRO SIZES
 set lef_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lef]
@@ -43,11 +40,13 @@ dict for {name count} $macro_count {
 }
 
 # CORE AREA
-set scan_growth [expr {1.0 + $flops * ($scan_flop_area - $flop_area) / $cell_area_synth}]
-set growth [expr {$scan_growth * $tree_and_repair}]
-set cell_area_placed [expr {$cell_area_synth * $growth}]
-puts [format "growth                %.3f (scan %.3f)" $growth $scan_growth]
 set core_area [expr {($cell_area_placed + $macro_area) / $utilization}]
+
+# The upper averager pair sets the narrowest core: two macros side by side and
+# the gap between their halos, through which the north pads' signals pass.
+lassign $size(1P_512x64) accum_width accum_height
+set min_core_width [expr {2.0 * $accum_width + 2.0 * $halo + $north_signals}]
+puts [format "min_core_width_um     %.1f" $min_core_width]
 
 # Die = core + 2 x edge, height = aspect x width, so the core width solves a quadratic.
 set edge [expr {$seal_ring + $bond_pad + $pad_depth + $core_ring}]
@@ -65,7 +64,6 @@ set die_width [expr {$core_width + 2.0 * $edge}]
 set die_height [expr {$core_height + 2.0 * $edge}]
 
 puts [format "macro_area_mm2        %.3f" [expr {$macro_area / 1e6}]]
-puts [format "cell_area_synth_mm2   %.3f" [expr {$cell_area_synth / 1e6}]]
 puts [format "cell_area_placed_mm2  %.3f" [expr {$cell_area_placed / 1e6}]]
 puts [format "core_area_mm2         %.3f" [expr {$core_area / 1e6}]]
 puts [format "core_um               %.0f x %.0f" $core_width $core_height]
@@ -88,6 +86,7 @@ puts [format "core_box_um           %.2f %.2f %.2f %.2f" $core_x $core_y \
 puts [format "core_rounded_um       %.2f x %.2f" $core_width $core_height]
 puts [format "rows                  %d" [expr {int(round($core_height / 3.78))}]]
 puts [format "die_aspect            %.3f" [expr {$die_height / $die_width}]]
+puts [format "die_area_um2          %.0f" [expr {$die_width * $die_height}]]
 puts [format "utilization_pct       %.1f" [expr {100.0 * ($cell_area_placed + $macro_area) / ($core_width * $core_height)}]]
 
 # MACRO ROWS ACROSS THE CORE
