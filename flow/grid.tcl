@@ -24,9 +24,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE RING AND MESH
-define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
+# The VSS ring is the inner one, as the pads' VSS bus is the inner bus. The
+# supply pads join the rings by straps of their own (pad_straps.tcl), so the
+# ring takes no connection from the bus of every pad.
+define_pdn_grid -name core_grid -voltage_domains CORE -starts_with GROUND
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width \
-    -spacings $ring_spacing -core_offsets $ring_core_offset -connect_to_pads
+    -spacings $ring_spacing -core_offsets $ring_core_offset
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
     -spacing $stripe_spacing -offset $stripe_offset -starts_with POWER -extend_to_core_ring
