@@ -7,13 +7,17 @@ import sys
 from collections import defaultdict
 
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.005
+# Before the clock tree and the repairs the cells are about 0.7 points short.
+PLACED_SHORTFALL = 0.015
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
-MIN_CORE_WIDTH = 1700.0
+MIN_CORE_WIDTH = 1669.0  # two averager macros, their halos and 20 um for the north pads' signals
 MACRO_HALO = 40.0
 MIN_CHANNEL = 100.0
 SIGNAL_LAYERS = ("Metal2", "Metal5")
+WIRE_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+CUT_LAYERS = ("Cont", "Via1", "Via2", "Via3", "Via4")
 GRID_LAYERS_OVER_CELLS = ("Metal2", "Metal3", "Metal4", "Metal5")
 MANUFACTURING_GRID = 0.005
 MAX_VIA_LANDING = 10.0
@@ -39,6 +43,7 @@ MIDDLE_PADS = {"west": "u_pad_adc_clk", "east": "u_pad_out_clk"}
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_")
 
 failures = []
+VIA_LAYERS = {}
 
 
 def fail(message):
@@ -56,12 +61,20 @@ def read_lef(paths):
     for path in paths:
         name = None
         pin = None
+        via = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0].upper() == "VIA" and name is None and len(words) > 1:
+                    via = words[1]
+                    VIA_LAYERS[via] = set()
+                elif via and words[0] == "LAYER":
+                    VIA_LAYERS[via].add(words[1].rstrip(";"))
+                elif via and words[0] == "END" and words[1:2] == [via]:
+                    via = None
+                elif words[0] == "MACRO":
                     name = words[1]
                     macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
                 elif name is None:
@@ -130,12 +143,28 @@ def read_def(path):
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED"):
                 design["pins"][name] = (float(words[index + 2]), float(words[index + 3]))
+    for words in def_statements(path, "VIAS"):
+        layers = set()
+        for index, word in enumerate(words):
+            if word == "LAYERS":
+                layers |= set(words[index + 1:index + 4])
+            elif word == "RECT":
+                layers.add(words[index + 1])
+        VIA_LAYERS[words[0]] = layers
+    design["wiring"] = defaultdict(set)
     for words in def_statements(path, "NETS"):
         name = unescape(words[0])
         connections = []
+        routing = False
         for index, word in enumerate(words):
-            if word == "(" and words[index + 1] != "PIN":
+            if word == "(" and not routing and words[index + 1] != "PIN":
                 connections.append((unescape(words[index + 1]), words[index + 2]))
+            elif word in ("ROUTED", "FIXED", "COVER", "NEW"):
+                routing = True
+                design["wiring"][words[index + 1]].add(name)
+            elif routing and word == ")" and index + 1 < len(words) and words[index + 1] not in ("(", "NEW", "+") \
+                    and not words[index + 1].lstrip("-").isdigit() and words[index + 1] not in ("RECT", "MASK", "TAPER", "TAPERRULE", "STYLE", "VIRTUAL"):
+                design["wiring"]["via " + words[index + 1]].add(name)
         design["nets"][name] = connections
     for words in def_statements(path, "SPECIALNETS"):
         layer = None
@@ -240,7 +269,7 @@ def check_die(design, core):
     return die
 
 
-def check_utilization(design, macros, core):
+def check_utilization(design, macros, core, stage):
     cell_area = 0.0
     macro_area = 0.0
     for component in design["components"].values():
@@ -256,9 +285,11 @@ def check_utilization(design, macros, core):
     utilization = (cell_area + macro_area) / core_area
     print(f"cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2, "
           f"core {core_area / 1e6:.3f} mm2, utilization {100 * utilization:.1f}%")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"utilization {100 * utilization:.1f}%, want {100 * UTILIZATION:.0f}% "
-             f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
+    low = UTILIZATION - UTILIZATION_TOLERANCE - (PLACED_SHORTFALL if stage == "placed" else 0.0)
+    high = UTILIZATION + UTILIZATION_TOLERANCE
+    if not low <= utilization <= high:
+        fail(f"utilization {100 * utilization:.2f}%, want {100 * low:.1f}% to {100 * high:.1f}% "
+             f"in the {stage} layout")
 
 
 def check_pads(design, macros, die):
@@ -383,6 +414,26 @@ def check_grid(design, core, macro_boxes):
         fail(f"{stray} supply wires on Metal2 to Metal5 run over standard cells")
 
 
+def check_signal_layers(design):
+    """Every signal wire and via of the routed design on Metal1 to Metal5."""
+    allowed = set(WIRE_LAYERS) | set(CUT_LAYERS)
+    wires = 0
+    for key, nets in sorted(design["wiring"].items()):
+        wires += len(nets)
+        if key.startswith("via "):
+            via = key[4:]
+            layers = VIA_LAYERS.get(via)
+            if layers is None:
+                fail(f"via {via} of net {sorted(nets)[0]} is defined neither in the LEF nor in the DEF")
+            elif not layers <= allowed:
+                fail(f"via {via} on {sorted(layers - allowed)} joins {len(nets)} signal nets, such as {sorted(nets)[0]}")
+        elif key not in WIRE_LAYERS:
+            fail(f"{len(nets)} signal nets have wires on {key}, such as {sorted(nets)[0]}")
+    routed = len({net for nets in design["wiring"].values() for net in nets})
+    print(f"signal layers: {routed} routed nets checked")
+    return routed
+
+
 def check_scan(design):
     pins_of_net = design["nets"]
     net_of_pin = {}
@@ -451,14 +502,16 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan rules of a placed DEF and the flow settings.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
-    parser.add_argument("--lef", action="append", default=[], help="LEF files (default: the platform's cells and pads, the kit's SRAMs)")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files (default: the platform's technology, cells and pads, the kit's SRAMs)")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="placed: utilization may read low before the tree and repairs; final: signal layers are checked too")
     args = parser.parse_args()
 
     lefs = args.lef
     if not lefs:
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
         kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-        lefs = [os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, "sg13g2_io.lef")]
+        lefs = [os.path.join(platform, name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")]
         lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_*.lef")))
     macros = read_lef(lefs)
 
@@ -475,11 +528,13 @@ def main():
             fail(f"a row at ({x / dbu:.2f}, {y / dbu:.2f}) lies outside the core of the flow settings")
             break
     die = check_die(design, core)
-    check_utilization(design, macros, core)
+    check_utilization(design, macros, core, args.stage)
     check_pads(design, macros, die)
     macro_boxes = check_macros(design, macros, core)
     check_grid(design, core, macro_boxes)
     check_scan(design)
+    if args.stage == "final" and not check_signal_layers(design):
+        fail("the final DEF has no routed signal net")
 
     if failures:
         print(f"floorplan check: {len(failures)} failures")
