@@ -23,7 +23,9 @@ source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 # BEFORE
-extract_parasitics -ext_model_file $rules
+# The parasitics come from a session of their own, and the timer sees them
+# only once they are read from SPEF.
+read_spef $::env(ECO_SPEF)
 puts "ECO before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -36,13 +38,17 @@ check_antennas
 # commands. The hold margin covers the difference to sign-off's extraction.
 source $::env(ECO_REPAIR_TCL)
 
+# CLOCK TRUNK
+source flow/trunk_width.tcl
+
 # FILLERS
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # AFTER
-extract_parasitics -ext_model_file $rules
+# On the repair's working parasitics. The timing reports extract the result
+# afresh.
 puts "ECO after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

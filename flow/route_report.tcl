@@ -27,7 +27,7 @@ source $platform/setRC.tcl
 if {[string match 4_* $stage]} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_spef $::env(TIMING_SPEF)
 }
 
 # SLACK
