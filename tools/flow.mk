@@ -29,10 +29,26 @@ equivalence-final: $(LACEWING_BUILD)/6_final.def
 .PHONY: equivalence-final synth floorplan place placed timing-placed congestion-placed check-placed check-floorplan picture equivalence flow-ci flow-times \
 	cts route eco timing-cts timing-route timing-eco FORCE
 
+# CONTENT STAMPS
+# Every stage is redone when the content of its inputs changes, not their
+# dates, so a fresh checkout with build/ kept redoes nothing. The stamp is
+# rewritten only when the checksums differ.
+stamp = md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SYNTH_INPUTS := $(LACEWING_RTL) $(LACEWING_SDC) tools/synth.tcl
+IMPORT_INPUTS := $(LACEWING_BUILD)/synth.v $(LACEWING_SDC) flow/config.mk
+FLOORPLAN_INPUTS := $(LACEWING_BUILD)/1_synth.odb flow/config.mk flow/pad.tcl flow/tracks.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/grid.tcl flow/pad_straps.tcl
+PLACE_INPUTS := $(LACEWING_BUILD)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair_placed.tcl
+
 # SYNTHESIS
 synth: $(LACEWING_BUILD)/synth.v
 
-$(LACEWING_BUILD)/synth.v: $(LACEWING_RTL) $(LACEWING_SDC) tools/synth.tcl
+$(LACEWING_BUILD)/synth.md5: FORCE
+	@mkdir -p $(LACEWING_BUILD)
+	@$(call stamp,$(SYNTH_INPUTS))
+
+$(LACEWING_BUILD)/synth.v: $(LACEWING_BUILD)/synth.md5
 	mkdir -p $(LACEWING_BUILD)
 	PDK_ROOT=$(PDK_ROOT) /usr/bin/time -f '%e s synthesis' -o $(LACEWING_BUILD)/synth.time \
 		$(SYNTHESIS) tools/synth.tcl $(LACEWING_BUILD) constraints/func.sdc $(LACEWING_RTL) \
@@ -44,28 +60,38 @@ $(LACEWING_BUILD)/synth.v: $(LACEWING_RTL) $(LACEWING_SDC) tools/synth.tcl
 		| sort | uniq -c | sort -rn > $(LACEWING_BUILD)/synth_cells.txt
 
 # FLOORPLAN
-$(LACEWING_BUILD)/1_synth.odb: $(LACEWING_BUILD)/synth.v $(LACEWING_SDC) flow/config.mk
+$(LACEWING_BUILD)/1_synth.md5: FORCE | $(LACEWING_BUILD)/synth.v
+	@$(call stamp,$(IMPORT_INPUTS))
+
+$(LACEWING_BUILD)/1_synth.odb: $(LACEWING_BUILD)/1_synth.md5
 	cp -p $(LACEWING_BUILD)/synth.v $(LACEWING_BUILD)/1_2_yosys.v
 	cp -p constraints/func.sdc $(LACEWING_BUILD)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 floorplan: $(LACEWING_BUILD)/2_floorplan.odb
 
-$(LACEWING_BUILD)/2_floorplan.odb: $(LACEWING_BUILD)/1_synth.odb flow/pad.tcl flow/tracks.tcl \
-		flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/grid.tcl
+$(LACEWING_BUILD)/2_floorplan.md5: FORCE | $(LACEWING_BUILD)/1_synth.odb
+	@$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(LACEWING_BUILD)/2_floorplan.odb: $(LACEWING_BUILD)/2_floorplan.md5
 	$(ORFS) do-floorplan
 
 # PLACEMENT
 place: $(LACEWING_BUILD)/3_place.odb
 
-$(LACEWING_BUILD)/3_place.odb: $(LACEWING_BUILD)/2_floorplan.odb flow/scan_stitch.tcl \
-		flow/repair_placed.tcl
+$(LACEWING_BUILD)/3_place.md5: FORCE | $(LACEWING_BUILD)/2_floorplan.odb
+	@$(call stamp,$(PLACE_INPUTS))
+
+$(LACEWING_BUILD)/3_place.odb: $(LACEWING_BUILD)/3_place.md5
 	$(ORFS) do-place
 
 # PLACED VIEWS
 placed: $(LACEWING_BUILD)/placed.def
 
-$(LACEWING_BUILD)/placed.def: $(LACEWING_BUILD)/3_place.odb flow/write_placed.tcl
+$(LACEWING_BUILD)/placed.md5: FORCE | $(LACEWING_BUILD)/3_place.odb
+	@$(call stamp,$(LACEWING_BUILD)/3_place.odb flow/write_placed.tcl)
+
+$(LACEWING_BUILD)/placed.def: $(LACEWING_BUILD)/placed.md5
 	cd $(LACEWING_BUILD) && $(ROUTER) -exit -no_init -threads 4 $(CURDIR)/flow/write_placed.tcl \
 		> write_placed.log 2>&1 || (tail -20 write_placed.log; exit 1)
 
@@ -159,17 +185,12 @@ congestion-placed: $(LACEWING_BUILD)/3_place.odb flow/congestion_placed.tcl
 check-floorplan: $(LACEWING_BUILD)/placed.def scripts/check_floorplan.py
 	PDK_ROOT=$(PDK_ROOT) python3 scripts/check_floorplan.py --def $< --config flow/config.mk
 
-# CONTENT STAMPS
-# A stage after placement is redone when the content of its inputs changes, not
-# their dates, so a fresh checkout with build/ kept redoes nothing. The stamp is
-# rewritten only when the checksums differ.
-stamp = md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 CTS_INPUTS := $(LACEWING_BUILD)/3_place.odb $(LACEWING_BUILD)/3_place.sdc flow/config.mk \
 	flow/cts_branches.tcl flow/cts_repair.tcl flow/cts_arrival.tcl $(LACEWING_SDC)
 ROUTE_INPUTS := $(LACEWING_BUILD)/4_cts.odb flow/config.mk flow/route_layers.tcl flow/route_decap.tcl \
 	$(LACEWING_SDC)
-ECO_INPUTS := $(LACEWING_BUILD)/5_2_route.odb flow/config.mk flow/eco.tcl tools/eco_repair.tcl $(LACEWING_SDC)
+ECO_INPUTS := $(LACEWING_BUILD)/5_2_route.odb flow/config.mk flow/eco.tcl flow/extract.tcl flow/trunk_width.tcl tools/eco_repair.tcl \
+	$(LACEWING_SDC)
 
 # CLOCK TREE
 cts: $(LACEWING_BUILD)/4_cts.odb
@@ -199,7 +220,11 @@ $(LACEWING_BUILD)/5_eco.md5: FORCE | $(LACEWING_BUILD)/5_2_route.odb
 	@$(call stamp,$(ECO_INPUTS))
 
 $(LACEWING_BUILD)/5_route.odb: $(LACEWING_BUILD)/5_eco.md5
+	EXTRACT_DB=$(LACEWING_BUILD)/5_2_route.odb EXTRACT_SPEF=$(LACEWING_BUILD)/5_2_route.spef \
+		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/extract.tcl \
+		> $(LACEWING_BUILD)/logs/5_3_extract.log 2>&1 || (tail -20 $(LACEWING_BUILD)/logs/5_3_extract.log; exit 1)
 	LACEWING_BUILD=$(LACEWING_BUILD) LACEWING_SDC=constraints/func.sdc SCAN_PORTS_FREE=1 ECO_REPAIR_TCL=tools/eco_repair.tcl \
+		ECO_SPEF=$(LACEWING_BUILD)/5_2_route.spef \
 		FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" PDK_ROOT=$(PDK_ROOT) \
 		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/eco.tcl \
 		> $(LACEWING_BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(LACEWING_BUILD)/logs/5_4_eco.log; exit 1)
@@ -211,9 +236,14 @@ $(LACEWING_BUILD)/5_route.odb: $(LACEWING_BUILD)/5_eco.md5
 timing-cts timing-route timing-eco: timing-%:
 	@mkdir -p $(LACEWING_BUILD)/reports
 	@stage=$$(case $* in cts) echo 4_cts;; route) echo 5_2_route;; eco) echo 5_route;; esac); \
+	spef=$(LACEWING_BUILD)/reports/timing_$$stage.spef; \
+	if [ $* != cts ]; then \
+		EXTRACT_DB=$(LACEWING_BUILD)/$$stage.odb EXTRACT_SPEF=$$spef \
+			$(ROUTER) -exit -no_init -threads 4 flow/extract.tcl > $$spef.log 2>&1 || { tail -20 $$spef.log; exit 1; }; \
+	fi; \
 	for mode in func shift; do \
 		log=$(LACEWING_BUILD)/reports/timing_$*_$$mode.log; \
-		LACEWING_BUILD=$(LACEWING_BUILD) TIMING_STAGE=$$stage TIMING_MODE=$$mode PDK_ROOT=$(PDK_ROOT) \
+		LACEWING_BUILD=$(LACEWING_BUILD) TIMING_STAGE=$$stage TIMING_MODE=$$mode TIMING_SPEF=$$spef PDK_ROOT=$(PDK_ROOT) \
 			$(ROUTER) -exit -no_init -threads 4 flow/route_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep -E '^(MODE|setup|hold|tns|lead|skew|slew|cap|fanout)' $$log; \
 	done
