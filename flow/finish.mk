@@ -84,25 +84,45 @@ drc: $(LACEWING_BUILD)/6_final.gds
 	done | sort -rn | grep -v '^0 '; true
 
 # HAND-OFF VIEWS
-# One session writes the netlist, the abstract and the parasitics, and one
-# session for each corner writes its timing model.
+# The router writes the netlists, the abstract and one timing model for each
+# corner, each model in a session of its own, from the final database. The
+# parasitics come from OpenROAD on the final DEF, as sign-off extracts them,
+# because the router's own extraction puts 1.62 pF on every bond pad net and
+# about 2% more on the rest. Each mode's constraints are written as one file
+# with the files that it sources.
 views: $(LACEWING_BUILD)/6_final.gds $(LACEWING_BUILD)/6_final.def
-	rm -rf $(VIEWS_BUILD) && mkdir -p $(VIEWS_BUILD)/sdc $(FINISH_BUILD)/views/constraints
+	rm -rf $(VIEWS_BUILD) $(FINISH_BUILD)/views
+	mkdir -p $(VIEWS_BUILD) $(FINISH_BUILD)/views/constraints
 	cp $(LACEWING_BUILD)/6_final.gds $(VIEWS_BUILD)/lacewing.gds
-	cp constraints/*.sdc $(VIEWS_BUILD)/sdc/
+	for mode in func shift; do \
+		awk '$$1 == "source" { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' \
+			constraints/$$mode.sdc > $(VIEWS_BUILD)/lacewing_$$mode.sdc; \
+	done
 	cp constraints/*.sdc $(FINISH_BUILD)/views/constraints/
 	sed -i '/^set_driving_cell/d' $(FINISH_BUILD)/views/constraints/board.sdc
 	VIEWS_STEP=common VIEWS_DB=$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
 		$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) flow/views.tcl \
 		> $(FINISH_BUILD)/views/common.log 2>&1 || (tail -20 $(FINISH_BUILD)/views/common.log; exit 1)
-	for corner in slow typ fast; do \
-		(cd $(FINISH_BUILD)/views && VIEWS_STEP=liberty VIEWS_CORNER=$$corner \
+	VIEWS_STEP=parasitics VIEWS_DEF=$(LACEWING_BUILD)/6_final.def VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
+		openroad -exit -no_init -threads $(FINISH_THREADS) flow/views.tcl \
+		> $(FINISH_BUILD)/views/parasitics.log 2>&1 || (tail -20 $(FINISH_BUILD)/views/parasitics.log; exit 1)
+	$(call scale_spef,max,1.12)
+	$(call scale_spef,min,0.88)
+	for corner in slow:max typ:nom fast:min; do \
+		(cd $(FINISH_BUILD)/views && VIEWS_STEP=liberty VIEWS_CORNER=$${corner%:*} \
 			VIEWS_DB=$(CURDIR)/$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
-			VIEWS_SDC=constraints/func.sdc \
+			VIEWS_SPEF=$(CURDIR)/$(VIEWS_BUILD)/lacewing_$${corner#*:}.spef VIEWS_SDC=constraints/func.sdc \
 			$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) $(CURDIR)/flow/views.tcl \
-			> liberty_$$corner.log 2>&1) || { tail -20 $(FINISH_BUILD)/views/liberty_$$corner.log; exit 1; }; \
+			> liberty_$${corner%:*}.log 2>&1) || { tail -20 $(FINISH_BUILD)/views/liberty_$${corner%:*}.log; exit 1; }; \
 	done
 	ls -l $(VIEWS_BUILD)
+
+# Sign-off makes its maximum and minimum RC from its one extraction by scaling
+# the capacitance unit by these factors, and the views do the same.
+define scale_spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(2) PF/' $(VIEWS_BUILD)/lacewing_nom.spef > $(VIEWS_BUILD)/lacewing_$(1).spef
+	grep -q '^\*C_UNIT $(2) PF$$' $(VIEWS_BUILD)/lacewing_$(1).spef
+endef
 
 # PICTURE OF THE FINAL CHIP
 picture-final: $(LACEWING_BUILD)/final.png

@@ -1,6 +1,6 @@
 # LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 set corner_libs {
@@ -17,27 +17,49 @@ lassign [dict get $corner_libs $corner] cells pads sram_corner
 read_liberty $platform/lib/$cells.lib
 read_liberty $platform/lib/$pads.lib
 foreach sram $srams {
-    read_liberty $sram_dir/${sram}_$sram_corner.lib
+    read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
 }
-read_db $::env(VIEWS_DB)
 
-# NETLIST, ABSTRACT AND PARASITICS
+# DATABASE
+# The parasitics are extracted by OpenROAD, which cannot read the router's
+# database, so that session reads the final DEF.
+if {$step ne "parasitics"} {
+    read_db $::env(VIEWS_DB)
+} else {
+    foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70} {
+        read_lef $platform/lef/$lef.lef
+    }
+    foreach sram $srams {
+        read_lef $sram_dir/lef/$sram.lef
+    }
+    read_def $::env(VIEWS_DEF)
+}
+
+# NETLISTS AND ABSTRACT
 if {$step eq "common"} {
-    write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} \
-        $views/lacewing.v
+    set physical_only {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*}
+    write_verilog -remove_cells $physical_only $views/lacewing.v
+    write_verilog -include_pwr_gnd -remove_cells $physical_only $views/lacewing.pg.v
     write_abstract_lef -bloat_occupied_layers $views/lacewing.lef
+}
 
-    # The platform has one set of extraction rules, so every corner gets the same parasitics.
+# PARASITICS
+# The platform has one set of extraction rules, so this one extraction is the
+# nominal corner, and the other corners scale its capacitance.
+if {$step eq "parasitics"} {
+    define_process_corner -ext_model_index 0 nom
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/lacewing.spef
+    write_spef $views/lacewing_nom.spef
 }
 
 # TIMING MODEL
 # The constraints come from a copy whose board drivers are left out, because the
-# slow library's driver would otherwise count into every arc of the model.
+# slow library's driver would otherwise count into every arc of the model. The
+# bond pad nets have no parasitics in the extraction, so the model's pin
+# capacitance is the pad pin's own.
 if {$step eq "liberty"} {
+    read_spef $::env(VIEWS_SPEF)
     read_sdc $::env(VIEWS_SDC)
-    read_spef $views/lacewing.spef
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name lacewing_$corner $views/lacewing_$corner.lib
