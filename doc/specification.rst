@@ -734,14 +734,16 @@ more than five output pads stand between two IO supply pads on the east edge.
 The pads of an edge are spread evenly between its two ``sg13g2_Corner``
 cells, and I/O filler cells fill every gap, so no pad abuts another. This
 matters for the supply pads, which break the kit's rules where they abut
-another pad. With the die below the gaps are 42.3 um on the west edge,
-10.8 um on the east edge, 62.3 um on the north edge and 290 um on the south
-edge.
+another pad. With the die below the rows are 2,692 um (west and east) and
+1,740 um (north and south) long, which leaves gaps of about 40 um on the west
+edge, 9 um on the east edge, 60 um on the north edge and 284 um on the south
+edge. The placer puts whole microns between pads, so the gaps differ by up to
+1 um along an edge.
 
 From the die edge inwards, each side has a 70 um band for the seal ring, a
 70 um band for the bond pads, the 180 um pad cells and a 30 um band for the
 core ring. Every pad cell has a ``bondpad_70x70`` centred on it in the bond
-pad band, so the bond pads stand at least 90.8 um apart. The seal ring is the
+pad band, so the bond pads stand at least 89 um apart. The seal ring is the
 kit's seal ring cell generated for the die size, and it is merged into the
 GDS together with the metal fill.
 
@@ -770,11 +772,11 @@ utilization by placed cells and macros. The macro area comes from the LEFs.
      - ``u_window``
      - 236.80 x 191.34
 
-The cell area comes from the first synthesis, 0.626 mm2 in 39,180 cells with
-6,389 flops. Scan adds 14.5 um2 for each flop (``sg13g2_dfrbpq_1`` to
-``sg13g2_sdfrbpq_1``), which is 14.8%, and we allow 15% for the clock tree
-and repair. The script ``scripts/die_size.tcl`` computes the sizes from these
-inputs, which it takes as arguments when a later synthesis replaces them.
+The cell area is that of the routed chip at RTL freeze: 0.782 mm2 of
+standard cells with scan, the clock tree and the repair buffers, without
+fillers and decaps. The first synthesis had 0.626 mm2, so the layout grew it
+by 1.25. The script ``scripts/die_size.tcl`` computes the sizes from this
+figure, which it takes as an argument when a later layout replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -783,53 +785,46 @@ inputs, which it takes as arguments when a later synthesis replaces them.
      - Value
    * - macro area, 11 macros
      - 1.508 mm2
-   * - cell area at synthesis
-     - 0.626 mm2
-   * - growth for scan, clock tree and repair
-     - 1.148 x 1.15 = 1.320
-   * - cell area as placed
-     - 0.827 mm2
+   * - cell area, routed at freeze
+     - 0.782 mm2
    * - core area at 52%
-     - 4.490 mm2
+     - 4.403 mm2
    * - core width at a die aspect of 1.4
-     - 1,694 um, below the 1,700 um floor
+     - 1,676 um
    * - edge from core to die (30 + 180 + 70 + 70 um)
      - 350 um a side
-   * - die
-     - 2,410 x 3,374 um
+   * - die, width rounded up to 10 um
+     - 2,380 x 3,332 um, 7.930 mm2
    * - core box
-     - (349.92, 351.54) to (2,059.68, 3,024.00) um
+     - (349.92, 351.54) to (2,029.92, 2,978.64) um
    * - core
-     - 1,709.76 x 2,672.46 um, 707 rows
+     - 1,680.00 x 2,627.10 um, 695 rows
    * - utilization
-     - 51.1%
+     - 51.9%
 
-The core width floor binds, so the core is sized by its width and the die
-aspect, and the utilization lands below 52%. The die width is rounded up to
-10 um, so the pad rows are whole microns long and fill exactly with the 1 um
-I/O fillers, and it is raised in 10 um steps until the core is at least
-1,700 um wide on the 0.48 um site grid. The core's lower left lies on the
-site grid and the 3.78 um row grid.
-
-The growth allowance is checked against placement. The first placed run,
-still before the clock tree, had 0.758 mm2 of cells, a growth of 1.21 over
-synthesis of which scan is 1.148. With the tree and the hold repair still to
-come, we expect a final growth near 1.25 (an estimate), which gives about 50%
-in the core above. That is still inside the 50% to 54% that the floorplan
-check allows, but close to its edge. The sizes are redone once the first
-routed run gives its growth. With the plan's figures (0.75 mm2, 32,500 cells,
-6,500 flops) the same script gave a die of 2,450 x 3,430 um.
+The die width is rounded up to 10 um, so the pad rows are whole microns long
+and fill exactly with the 1 um I/O fillers. The core's lower left lies on the
+site grid and the 3.78 um row grid. The narrowest core is set by the upper
+``u_accum`` pair: two macros of 784.48 um, their 40 um halos and a 20 um
+channel between the halos for the north pads' eight signals, 1,669 um in all.
+The core above clears it by 11 um. The earlier die of 2,400 x 3,360 um came
+from a floor of 1,700 um, a round figure, and gave 50.8% at freeze.
 
 The SRAM pins all lie on one edge, and the macros block Metal1 to Metal4. A
 signal could cross a macro only on Metal5, where the macro straps run, so no
 signal route crosses a macro. The macros stand in groups around channels of
 logic that their pins face.
 
-- Transform group, south. ``u_bank[1]``, ``u_frame[2]`` and ``u_window`` sit
-  in a row flush with the core's south edge with pins up (MX). A channel of
-  about 450 um above them holds xform, cmul and the frame-buffer logic.
-  ``u_bank[0]``, ``u_frame[0]`` and ``u_frame[1]`` sit above the channel with
+- Transform group, south. ``u_bank[1]``, ``u_frame[2]`` and ``u_frame[1]``
+  sit in a row flush with the core's south edge with pins up (MX). A channel
+  of about 450 um above them holds xform, cmul and the frame-buffer logic.
+  ``u_bank[0]``, ``u_frame[0]`` and ``u_window`` sit above the channel with
   pins down (R0). The butterfly and multiplier loop stays inside this channel.
+  No signal crosses the lower row, so it takes the wider macros, and the
+  upper row, which every wire between the channel and the middle band must
+  pass, keeps gaps of 170 um. With ``u_frame[1]`` in the upper row its two
+  gaps were 80.6 um at this core width, and global routing overflowed by 709
+  tracks there and west of ``u_bank[0]``.
 - Averager group, north. Two rows of two ``u_accum`` macros face a channel of
   about 150 um that holds the averager and the host memory port. The upper row
   is flush with the core's north edge with pins down, the lower row has pins
@@ -848,30 +843,32 @@ script gives these fits for the core above.
    * - Check
      - Value
    * - upper transform row with two 40 um halos
-     - 1,599 um of 1,710 um
+     - 1,419 um of 1,680 um
    * - lower transform row with two 40 um halos
-     - 1,419 um of 1,710 um
+     - 1,599 um of 1,680 um
    * - gap between the upper ``u_accum`` pair, for the north pad signals
-     - 141 um
+     - 111 um
    * - transform group height
      - 1,123 um
    * - averager group height
      - 533 um
    * - middle band height, after two 40 um halos
-     - 937 um
+     - 891 um
    * - transform channel density, without and with the band_decimator
-     - 52% and 60%
+     - 50% and 58%
 
 The channel holds the synthesized transform cells less the averager, the
 accumulator wrappers and the host port, which go to the averager group. The
 band_decimator would move to the middle band if the channel passed 65%. It
-fits in the channel at 60%, but we place it in the middle band anyway, next
+fits in the channel at 58%, but we place it in the middle band anyway, next
 to ``u_frame[3]`` and the front end whose pairs it filters, which leaves the
-channel at 52%.
+channel at 50%.
 
 The floorplan keeps these rules:
 
-- The core is at least 1,700 um wide, so that the macro rows fit.
+- The core is at least 1,669 um wide, so that the macro rows and the north
+  signal channel fit, and utilization by cells and macros is 52% within half
+  a point in the final layout.
 - A halo of at least 40 um separates macros from each other and from placed
   logic. A macro edge flush with the core edge needs none.
 - Macros lie on the manufacturing grid (0.005 um), in R0 or MX only.
@@ -956,7 +953,9 @@ The grid is built as follows.
 
 - Core ring on TopMetal1 (west and east sides) and TopMetal2 (north and
   south), 9 um wide for each net, 3 um apart and 3 um from the core, so both
-  rings fit the 30 um band. Each supply pad joins its ring on both layers.
+  rings fit the 30 um band. VDD is the outer ring, as the pads' VDD bus is
+  the outer bus. Each supply pad joins its own ring by a strap, described
+  under Grid as built.
 - TopMetal1 stripes run vertically and TopMetal2 stripes horizontally, 16 um
   wide at a pitch of 100 um for each net, with VDD and VSS 50 um apart. They
   cross the macros as well as the logic.
@@ -1053,17 +1052,20 @@ on the routed one, with the typical Liberty and one toggle rate on every net,
 chosen so that the core draws the 60 mW design value. Each rail is fed at its
 six supply pads. Three points differ from the derivation.
 
-- The ring is joined to the supply bus of every pad, signal pads included.
-  Every VSS pad has its own connection, but no VDD pad has one, because the
-  connection to the pad's VSS pin, which lies between its VDD pin and the
-  ring, takes the place. A VDD pad therefore feeds the ring through the pad
-  ring's bus and the connections of the pads beside it. In the analysis its
-  source sits on the nearest VDD wire, 43 to 57 um from its pin.
-- On the west and east sides the pad connections cross the ends of the
-  TopMetal2 stripes, so that only some stripes reach the ring there. Of 27
-  VDD stripes, 10 reach the west ring and 15 the east ring, and of 26 VSS
-  stripes 2 and 8. Every TopMetal1 stripe reaches the north and south rings,
-  and every TopMetal2 stripe meets all TopMetal1 stripes of its net.
+- Each of the 6 VDD and 6 VSS pads joins the ring of its own net by a strap
+  across the 30 um band, and the ring takes no other connection from the pad
+  ring's bus. A VDD strap starts on the pad's TopMetal2 pin (65 um wide) and
+  a VSS strap on the pad's TopMetal1 VSS bus. On the west and east sides the
+  straps run on TopMetal2 over the TopMetal1 rings and meet their own ring
+  with TopVia2 arrays. On the north and south sides a VDD strap meets the
+  outer ring on TopMetal2, and a VSS strap passes under it on TopMetal1 to
+  the inner ring. A strap leaves gaps of 3 um round the other net's stripe
+  ends, so it may come in two pieces, and its vias fill the room beside the
+  grid's own vias. The straps are 52 to 74 um wide and carry over 400 mA at
+  the derated limit, against about 15 mA for one pad at 1.25 times the
+  workload, so their width comes from the pads' pins, not from the current.
+- Every stripe reaches the ring of its net at both ends (26 TopMetal2 and 17
+  TopMetal1 stripes of VDD, 26 and 16 of VSS).
 - The Liberty gives the clock, the flops and the SRAMs 60 mW on the routed
   design with no data toggling at all (28 mW in the SRAMs, against 14.1 mW in
   the estimate, because every macro is clocked in every cycle). The workload
