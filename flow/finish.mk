@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 DIE_WIDTH := $(word 3,$(shell grep -E '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 DIE_HEIGHT := $(word 4,$(shell grep -E '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 
-.PHONY: finish grid-ir final-db gds drc views picture-final
+.PHONY: finish grid-ir final-db gds drc views check-views picture-final
 
 finish: views picture-final
 
@@ -123,6 +123,29 @@ define scale_spef
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(2) PF/' $(VIEWS_BUILD)/lacewing_nom.spef > $(VIEWS_BUILD)/lacewing_$(1).spef
 	grep -q '^\*C_UNIT $(2) PF$$' $(VIEWS_BUILD)/lacewing_$(1).spef
 endef
+
+# VIEW CHECKS
+# The views against the final DEF, and against a sign-off run that read the same
+# DEF: the abstract's pins, both netlists' instances and ports, the parasitics,
+# and each corner's timing model placed in its board with the func port
+# constraints.
+VIEWS_SIGNOFF ?= build/signoff/lacewing
+VIEWS_CHECK := $(FINISH_BUILD)/views_check
+
+check-views:
+	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	python3 flow/finish/check_views.py --views $(VIEWS_BUILD) --def $(LACEWING_BUILD)/6_final.def \
+		--context-dir $(VIEWS_CHECK) --write-context
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		CHECK_CELLS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$${corner#*:}.lib \
+		CHECK_MODEL=$(VIEWS_BUILD)/lacewing_$${corner%:*}.lib CHECK_CONTEXT=$(VIEWS_CHECK)/board.v \
+		CHECK_OUT=$(VIEWS_CHECK)/ports_$${corner%:*}.tsv \
+			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views.tcl \
+			> $(VIEWS_CHECK)/ports_$${corner%:*}.log 2>&1 || { tail -20 $(VIEWS_CHECK)/ports_$${corner%:*}.log; exit 1; }; \
+	done
+	set -o pipefail; python3 flow/finish/check_views.py --views $(VIEWS_BUILD) \
+		--def $(LACEWING_BUILD)/6_final.def --signoff $(VIEWS_SIGNOFF) --context-dir $(VIEWS_CHECK) \
+		| tee $(VIEWS_CHECK)/check_views.log
 
 # PICTURE OF THE FINAL CHIP
 picture-final: $(LACEWING_BUILD)/final.png
