@@ -272,7 +272,7 @@ def read_signoff_slacks(path):
         if fields[0] != "slack":
             continue
         delay, role, value, endpoint, startpoint = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
-        port = endpoint if role.startswith("output") else startpoint
+        port = endpoint if "/" not in endpoint else startpoint
         if "/" in port:
             continue
         key = (port, delay)
