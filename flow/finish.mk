@@ -126,9 +126,9 @@ endef
 
 # VIEW CHECKS
 # The views against the final DEF, and against a sign-off run that read the same
-# DEF: the abstract's pins, both netlists' instances and ports, the parasitics,
-# and each corner's timing model placed in its board with the func port
-# constraints.
+# DEF: each mode's constraints on the netlist view, the abstract's pins, both
+# netlists' instances and ports, the parasitics, and each corner's timing model
+# placed in its board with the func port constraints.
 VIEWS_SIGNOFF ?= build/signoff/lacewing
 VIEWS_CHECK := $(FINISH_BUILD)/views_check
 
@@ -143,6 +143,14 @@ check-views:
 			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views.tcl \
 			> $(VIEWS_CHECK)/ports_$${corner%:*}.log 2>&1 || { tail -20 $(VIEWS_CHECK)/ports_$${corner%:*}.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+		log=$(VIEWS_CHECK)/sdc_$$mode.log; \
+		CHECK_NETLIST=$(VIEWS_BUILD)/lacewing.v CHECK_SDC=$(VIEWS_BUILD)/lacewing_$$mode.sdc \
+			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views_sdc.tcl > $$log 2>&1 \
+			&& grep -q '^clocks ' $$log && ! grep -E -i 'warning|error' $$log \
+			&& echo "PASS lacewing_$$mode.sdc reads on the netlist view without a warning, $$(grep '^clocks' $$log)" \
+			|| echo "FAIL lacewing_$$mode.sdc on the netlist view, see $$log"; \
+	done | tee $(VIEWS_CHECK)/sdc.log; ! grep -q '^FAIL' $(VIEWS_CHECK)/sdc.log
 	set -o pipefail; python3 flow/finish/check_views.py --views $(VIEWS_BUILD) \
 		--def $(LACEWING_BUILD)/6_final.def --signoff $(VIEWS_SIGNOFF) --context-dir $(VIEWS_CHECK) \
 		| tee $(VIEWS_CHECK)/check_views.log
