@@ -2,33 +2,31 @@
 Integration notes
 =================
 
-Lacewing-PNA is a wire-bonded chip of 2,410 x 3,374 um with 68 pads, built in
-IHP SG13G2. It takes a dual ADC's interleaved 12-bit bus and the ADC's
-forwarded 100 MHz clock on the west edge, streams band-0 phase samples with a
-forwarded clock on the east edge, and talks to its host over SPI on the north
-edge. The part is meant for sealed modules that run continuously for 15 years
-at junction temperatures up to 125 C, which is why every supply wire was sized
-against a derated current limit.
+Lacewing-PNA is a wire-bonded chip with 68 pads, built in IHP SG13G2. It
+takes a dual ADC's interleaved 12-bit bus and the ADC's 100 MHz data clock on
+the west edge, streams band-0 phase samples with a forwarded clock on the east
+edge, and talks to its host over SPI on the north edge. The part is meant for
+sealed modules that run continuously for 15 years at junction temperatures up
+to 125 C, which is why every supply wire was sized against a derated current
+limit.
+
+These notes describe the landed layout of commit ``3eb4716``, whose die is
+2,400 x 3,360 um. That layout is not signed off (see Open items below). The
+specification's section Floorplan now plans a die of 2,380 x 3,332 um, and the
+pinout and every view will change when that layout lands.
 
 Pinout
 ======
 
 The interface description lists every port with its pad cell, edge and
 timing, and the specification's section Pad ring gives the slot of every pad.
-Every signal pad works at IOVDD levels (3.3 V). The pads of each edge are
-spread evenly between the corner cells, so along an edge of length S, slot k
-of n pads has its centre at
-
-    x_k = 320 + k g + (k - 0.5) 80 um,  with  g = (S - 640 - 80 n) / (n + 1),
-
-measured from the south end (west and east edges) or the west end (north and
-south edges) of the die. Each bond pad is 70 x 70 um, centred on its pad cell
+The Lacewing-PNA pinout gives the centre of every bond pad, generated from the
+final DEF. Each bond pad is 70 x 70 um on TopMetal2, centred on its pad cell
 and 105 um inside the die edge. The closest bond pads are on the east edge,
-90.8 um apart centre to centre. The placed layout's DEF is the final
-reference for every coordinate.
+90.0 um apart centre to centre. Every signal pad works at IOVDD levels.
 
-Supplies
-========
+Supplies and power-up
+=====================
 
 .. list-table::
    :header-rows: 1
@@ -54,83 +52,350 @@ Supplies
      -
      -
 
-Every supply pad must be bonded. The core grid is fed only at the six VDD and
-six VSS pads, and its drop and current figures assume all of them. The core
-draws an estimated 50 mA from VDD at 1.2 V with everything busy (60 mW, an
-estimate until the power run on the workload), and each VDD or VSS pad carries
-up to about 12 mA of it. The stream outputs switch 19 pads of 30 mA drive into
-up to 8 pF each at 100 MHz, all from IOVDD on the east edge, so IOVDD and
-IOVSS need their decoupling close to that edge.
+Timing was analysed at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical)
+and 1.32 V and -40 C (fast). Every supply pad must be bonded. The core grid is
+fed only at the six VDD and six VSS pads, and its drop and current figures
+assume all of them. The sign-off power analysis of the landed layout gives
+53.3 mW on the peak workload at the typical corner, of which 17.9 mW is in
+the pad cells. The power integrity notes give the grid, its drop and its
+currents. The stream outputs switch 19 pads of 30 mA drive into up to 8 pF
+each at 100 MHz, all on the east edge, so IOVDD and IOVSS need their
+decoupling close to that edge.
 
-Clocks and ports
-================
+No order between VDD and IOVDD is specified. ``rst_n`` must be held low until
+both supplies and ``adc_clk`` are stable. ``scan_mode`` and ``scan_en`` must
+be tied low on the board, since the pads have no pull resistors.
 
-The interface description gives the timing at every pin, the SPI frames and
-the stream format, and the board must meet them. Three points are easy to
-miss:
+Resets
+======
 
-- The core is timed for a 50% duty cycle on ``adc_clk``, and the jitter of the
-  ADC's clock must fit within the 300 ps of setup uncertainty.
-- The 8 pF allowed on each stream output includes the trace and the receiver.
-- The stream latency and the tracking loop's delay are fixed. Host software
-  that computes loop-bandwidth corrections must use the loop delay given in
-  the interface description.
+The chip has two reset domains. ``rst_n`` resets both, asynchronously. The
+host can reset the core domain alone with CONTROL.CORE_RESET, and
+``spi_cs_n`` high resets the SPI frame logic alone. The RTL module
+``core_reset`` carries out the core sequence.
 
-Reset
-=====
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` resets both clock domains at once and asynchronously. The board must
-respect these rules:
+   * - Reset
+     - Timing
+     - At the ports during the reset
+     - Memories afterwards
+   * - ``rst_n`` low
+     - asserts at once. The core domain leaves reset on the third
+       ``adc_clk`` edge after ``rst_n`` rises, the SPI side at once.
+     - ``out_data``, ``out_valid``, ``out_chan``, ``irq`` and ``spi_miso``
+       low, ADC words dropped, no frame decoded
+     - undefined, so the host loads the window and every band's corrections
+       again before it starts an average
+   * - CONTROL.CORE_RESET = 1
+     - ``mem_quiesce`` rises on the first ``adc_clk`` edge that sees the bit,
+       and the core reset asserts four edges later. It is released on the
+       first edge that sees the bit clear.
+     - stream outputs and ``irq`` low, ADC words dropped, no transform. ID,
+       CONTROL and STATUS work, and every other access is refused.
+     - kept, because every macro enable is low before the reset asserts.
+       Sums and frame buffers are as the interrupted work left them, and a
+       host write that was dropped when the core went down may or may not
+       have reached its memory.
+   * - ``spi_cs_n`` high
+     - asserts and releases at once
+     - ``spi_miso`` low, the frame ends
+     - not touched
 
-- ``rst_n`` is held low until VDD, IOVDD and ``adc_clk`` are stable, because
-  the core domain leaves reset on the third ``adc_clk`` edge after ``rst_n``
-  rises.
-- ``spi_cs_n`` is high while ``rst_n`` rises and falls no earlier than 20 ns
+``out_clk`` keeps running in every reset, since it is ``adc_clk`` passed
+through to its pad. After either core reset the front end accepts words from
+the first channel-A word, the interval counter starts from 0, and each band
+skips its scheduled transforms until it holds 1,024 live pairs. The board must
+keep these rules:
+
+- ``spi_cs_n`` is high while ``rst_n`` rises, and falls no earlier than 20 ns
   after it.
-- After ``rst_n``, the contents of every memory are undefined, so the host
-  loads the window and every band's corrections again before it starts an
-  average.
+- ``spi_cs_n`` falls at least half an ``spi_sck`` period before the first
+  rising edge of a frame.
 
-The host can also reset the core domain alone through its core-reset bit.
-That reset keeps the memories, drops any transform in progress and leaves the
-SPI port working, so the host can read the status while the core is in reset.
+An event-driven simulation of the chip should start with ``rst_n`` high and
+``spi_cs_n`` low, drop ``rst_n`` after time 0 and then raise ``spi_cs_n``,
+because the SPI registers are reset only by the falling edge of their reset.
 
-Scan
-====
+Clocks
+======
 
-In operation ``scan_mode`` and ``scan_en`` must be tied low, since the pads
-have no pull resistors. A tester sets ``scan_mode`` high to select the chains
-and ``scan_en`` high to shift, at up to 25 MHz on both clocks. Chain k (0 to
-8) enters on ``adc_data[k]`` and leaves on ``out_data[k]``. Chains 0 to 7
-shift on ``adc_clk`` and chain 8 on ``spi_sck``, and each one is timed on its
-own clock. A capture is a clock pulse with ``scan_en`` low and ``scan_mode``
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Notes
+   * - ``adc_clk``
+     - west, input
+     - 100 MHz
+     - the ADC's data clock, timed at a 50% duty cycle. Its jitter must fit
+       within the 300 ps of setup uncertainty.
+   * - ``spi_sck``
+     - north, input
+     - at most 25 MHz
+     - asynchronous to ``adc_clk``, low between frames
+   * - ``out_clk``
+     - east, output
+     - 100 MHz
+     - ``adc_clk`` forwarded through the core to a 30 mA pad
+
+The board captures the stream on ``out_clk``, so the chip's insertion delay
+cancels for the stream. A board that times the stream against the ADC's own
+clock instead must allow for that delay. In sign-off's func timing the
+``out_clk`` edge at the pin follows the ``adc_clk`` edge by 5.0 ns to 5.6 ns at
+the slow corner, 3.1 ns to 3.5 ns at the typical corner and 2.2 ns to 2.4 ns at
+the fast corner, into 8 pF and with the constraints' board driver on
+``adc_clk``.
+
+Board timing
+============
+
+The interface description gives the timing at every pin, and the constraints
+hold the same numbers. The constraints drive every input from
+``sg13g2_buf_4`` and load every output with 8 pF, which includes the trace
+and the receiver. The output pads' own capacitance limit (0.7 pF to 2.63 pF)
+lies below that load, although their delay tables reach 30 pF, and the
+sign-off configuration lists their outside pins with that reason.
+
+The slacks below are the worst of each group in sign-off's func timing of the
+landed layout (``signoff run signoff/lacewing.toml --only timing -j 4``,
+output in ``build/signoff/density_timing``), with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - At the pins
+     - Setup slack, slow
+     - Hold slack, slow
+     - Setup slack, fast
+     - Hold slack, fast
+   * - ``adc_data[11:0]``, ``adc_chan``
+     - valid 1.0 ns to 4.5 ns after the rising ``adc_clk`` edge
+     - 1.317
+     - 0.607
+     - 3.613
+     - 0.731
+   * - ``out_data[15:0]``, ``out_valid``, ``out_chan``
+     - output delay 0 ns to 4.0 ns against ``out_clk``, 8 pF
+     - 1.586
+     - 1.203
+     - 4.002
+     - 0.225
+   * - ``spi_mosi``, ``spi_cs_n``
+     - driven 0 ns to 8 ns after the falling ``spi_sck`` edge
+     - 9.187
+     - 2.543
+     - 10.722
+     - 0.951
+   * - ``spi_miso``
+     - output delay 0 ns to 8 ns against the rising ``spi_sck`` edge, 8 pF
+     - 4.092
+     - 26.544
+     - 8.523
+     - 22.478
+   * - ``rst_n``
+     - delay bounded at 10 ns, no hold
+     - 5.952
+     -
+     - 8.370
+     -
+   * - ``irq``
+     - delay bounded at 10 ns, no hold, 8 pF
+     - 3.831
+     -
+     - 7.517
+     -
+
+All slacks are in ns. The ADC bus binds hold at the slow corner, as the
+specification's section Clock tree explains. At 8 pF the stream changes no
+earlier than 0.275 ns after an ``out_clk`` edge at the fast corner, and settles
+at least 5.9 ns before the next edge at the slow corner.
+
+Scan and test
+=============
+
+A tester sets ``scan_mode`` high to select the chains and ``scan_en`` high to
+shift, at up to 25 MHz on both clocks. Chain k (0 to 8) enters on
+``adc_data[k]`` and leaves on ``out_data[k]``. Chains 0 to 7 shift on
+``adc_clk`` and chain 8 on ``spi_sck``, and each one is timed on its own
+clock. A capture is a clock pulse with ``scan_en`` low and ``scan_mode``
 still high. In scan mode ``rst_n`` drives every asynchronous reset directly,
-so it stays high while a pattern is shifted or captured. The chain lengths
-come from the stitching step of each build. The project delivers the chains
-and their shift test but no test patterns.
+and ``spi_cs_n`` and CORE_RESET reset nothing, so ``rst_n`` stays high while a
+pattern is shifted or captured. The chain lengths come from the stitching step
+of each build (780 or 781 flops on chains 0 to 7 and 143 on chain 8 in the
+first placed netlist). The shift mode constraints (``lacewing_shift.sdc``)
+time the chains at 40 ns. The project delivers the chains and their flush
+simulation, but no test patterns. The SRAMs' built-in test ports are tied off
+in their wrappers, so the memories have no test of their own.
 
 Hand-off views
 ==============
 
-``make views`` writes the views listed in the specification into
-``build/views/``. It reads the final routed database of the chip, so it runs
-the flow first when no database exists. The views are built this way:
+``make views`` writes the views into ``build/views/`` from the final database
+(``build/lacewing/6_final.odb``) and its DEF, and runs the flow first when
+they are missing or older than their sources. ``make check-views`` checks them. Another output folder is
+chosen on the command line, for example
+``make views VIEWS_BUILD=build/views_v FINISH_BUILD=build/finish_v``.
 
-- GDS. The routed layout is streamed out and merged with the kit's cell, pad
-  and SRAM layouts, the bond pads, the seal ring made for the die size and
-  the metal fill.
-- LEF. The abstract gives the die outline and one pin for each bond pad.
-- Liberty. One timing model is written for each corner (slow, typical and
-  fast), each in a session of its own, because a session with several corners
-  loaded gives the fast model the slow corner's clock-to-output. The models
-  are written from the constraints without the board driver lines.
-- Netlist. The final Verilog netlist, with pads, scan chains and clock tree,
-  without fill cells.
-- SPEF. One file for each corner, extracted with maximum RC for the slow
-  corner and minimum RC for the fast one.
-- SDC. The constraints of the func and shift modes as sign-off reads them.
+.. list-table::
+   :header-rows: 1
 
-``make signoff`` rebuilds everything from a clean checkout and runs the sign-off
-and the project's own checks on the result. The views that a release names
-come only from a run whose sign-off passed, or otherwise from the best routed
-database, and the README then says that the chip is not signed off.
+   * - View
+     - File
+     - Made by
+   * - GDS
+     - ``lacewing.gds``
+     - a copy of ``6_final.gds``: the routed chip merged with the cell, pad
+       and SRAM layouts, the bond pads, the seal ring and the fill
+   * - abstract
+     - ``lacewing.lef``
+     - the router's abstract of the final database: the die outline, one
+       pin on TopMetal2 for each bond pad, and blockages over the die on
+       every metal layer
+   * - netlists
+     - ``lacewing.v``, ``lacewing.pg.v``
+     - the router's Verilog of the final database, without and with supply
+       pins, with pads, scan chains, clock tree and decap cells, without
+       bond pads, corners, filler and fill cells
+   * - parasitics
+     - ``lacewing_nom.spef``, ``lacewing_max.spef``, ``lacewing_min.spef``
+     - one extraction by OpenROAD on the final DEF with the platform's
+       rules. The platform has one set of extraction rules, so the max and
+       min files are the same extraction with the capacitance unit scaled by
+       1.12 and 0.88, which is how sign-off makes its slow and fast
+       parasitics.
+   * - timing models
+     - ``lacewing_slow.lib``, ``lacewing_typ.lib``, ``lacewing_fast.lib``
+     - the router's timing model of func mode, one session per corner with
+       only that corner's libraries, reading the max, nom and min
+       parasitics. The board drivers are left out of the constraints, so
+       that the driver does not count into every arc.
+   * - constraints
+     - ``lacewing_func.sdc``, ``lacewing_shift.sdc``
+     - each mode's file with the host and board files that it sources
+       written in place
+
+The parasitics are not the router's own. Its extraction puts 1.62 pF on each
+of the 41 bond pad nets and about 2% more capacitance on the other nets than
+sign-off's, and the timing models took the bond pad net into their input pin
+capacitance (1.864 pF against the pad pin's 0.244 pF). In a board that moved
+port slacks by up to 2.7 ns against sign-off at the slow corner. The bond pad
+nets now carry no parasitics, as in sign-off, so their few tens of fF are
+missing from every view.
+
+Using the timing models
+-----------------------
+
+- The models' setup and hold values hold the 5% on-chip variation, but their
+  delay arcs (clock to output, ``adc_clk`` to ``out_clk``) do not. Apply the
+  derate to the model's instance, as in ``set_timing_derate -early
+  -cell_delay 0.95`` and ``-late -cell_delay 1.05``. Without it the outputs
+  come out up to 0.65 ns optimistic at the slow corner, in setup and in hold.
+- ``out_clk`` is a clock output of the model, with an arc from ``adc_clk``,
+  so the stream can be constrained against it as in ``lacewing_func.sdc``.
+- The models cover func mode only. The bounded delays of ``rst_n`` and
+  ``irq`` are exceptions, which the models leave out, so those two ports are
+  not timed by them.
+- The ``voltage_map`` of IOVDD in each model reads the core voltage of its
+  corner. The pad drivers were timed at the IOVDD of the pad libraries
+  (3.0 V, 3.3 V and 3.6 V).
+
+Checks of the views
+-------------------
+
+``make check-views`` compares the views with the final DEF and with a
+sign-off run that read the same DEF (``VIEWS_SIGNOFF``, by default the whole
+sign-off run in ``build/signoff/lacewing``). It fails when the sign-off run
+read another DEF. The timing models are checked in a board: a top level that
+holds the model, with the func port constraints, the constraints' drivers and
+loads, and the 5% derate above, is timed with OpenSTA, and the worst setup and
+hold slack of every clocked port is compared with sign-off's slack at the same
+corner.
+
+We ran ``make views`` and ``make check-views
+VIEWS_SIGNOFF=build/signoff/density_timing``, with output folders of our own,
+at commit ``402e9ab`` on the landed layout. Every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked against
+     - Rule
+     - Result
+   * - constraints
+     - the netlist view
+     - each mode's file reads with no warning
+     - no warning in either mode, with clocks ``adc_clk``, ``out_clk`` and
+       ``spi_sck`` in func and the first two in shift
+   * - abstract
+     - DEF pins and die
+     - same size, pin names, direction, use, layer and shapes within 0.001 um
+     - 2,400 x 3,360 um, 45 pins, 68 shapes, none differ
+   * - netlists
+     - DEF components and pins
+     - same instances and masters, physical-only cells aside, same ports
+     - 171,108 instances of the 189,338 components (18,230 physical-only),
+       none differ. 41 ports, or 45 with supplies. Every instance of
+       ``lacewing.pg.v`` connects a supply net.
+   * - parasitics
+     - sign-off's slow, typical and fast SPEF
+     - same nets, total capacitance of each within 1% or 0.1 fF
+     - 46,201 nets with 534.691 pF, 477.403 pF and 420.115 pF in all, the
+       same as sign-off's, and no net differs
+   * - timing models
+     - sign-off's func slack at the same corner
+     - 34 ports in setup and hold, each within 0.1 ns
+     - worst differences -0.030 ns (slow, ``out_data[8]`` setup), +0.017 ns
+       (typical), +0.012 ns (fast)
+
+Each check was seen to fail on a bad input: a constraint file naming a
+missing port, an abstract with one pin moved by 1 um, a netlist without one
+decap cell, a max SPEF with its capacitance unit set back to 1 PF (38,454
+nets outside), a slow model with one setup table raised by 1 ns
+(``adc_data[0]``), and a sign-off timing run of an earlier routed layout
+(another DEF, with 50 nets and the setup and hold of ``adc_data[5]``
+outside). The router's own models failed the timing check before the
+parasitics were changed (57 of 68 slacks outside at the slow corner), and so
+did the present models without the derate (38 outside, all of them outputs).
+
+These were not checked:
+
+- the GDS, whose LVS passed in sign-off and whose DRC is open (below)
+- the SPEF's resistances and coupling capacitances, since only the total
+  capacitance of each net is compared
+- the models away from the constraints' drivers and 8 pF loads
+- the unclocked ports ``rst_n`` and ``irq``, and shift mode, which has no
+  model
+
+Open items
+==========
+
+The chip is not signed off. The first five items stand in
+``signoff/pending`` or the README's status, and the last three were found
+while the views were made.
+
+- DRC of the landed layout. The main rules, the back-end rules with the
+  recommended rule Pad.fR (which the first layout broke where each bond pad
+  meets its pad cell) and three extra-rule parts had not finished.
+- The ``adc_clk`` trunk stays at the default width on 1.9 um of the router's
+  pin-access taper, against twice the default width for the rest.
+- Core utilization is 50.8% against the specification's 52%, and the next
+  floorplan (2,380 x 3,332 um) is planned to close it.
+- Supply EM of the landed layout has no figure yet, because the project's
+  script did not finish on its decap cells. The first routed layout measured
+  21.4% of the derated limit.
+- The whole sign-off has not been run on the landed layout. Timing, placement,
+  macros, grid, routing, antennas, power, IR drop and LVS ran in partial runs.
+- The views' IOVDD ``voltage_map`` and the derate that must be applied to the
+  models, both described above, are weaknesses of the model writer that we
+  left as they are.
+- OpenROAD writes the views' parasitics and OpenSTA runs the model check,
+  which the tool list in ``tools/README.rst`` does not yet name.
+- The specification's section Hand-off views still describes the older
+  views (one SPEF per corner at maximum and minimum RC, constraints as
+  separate files).
