@@ -25,7 +25,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # BEFORE
 # The parasitics come from a session of their own, and the timer sees them
 # only once they are read from SPEF.
-read_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
+}
 puts "ECO before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -27,7 +27,9 @@ source $platform/setRC.tcl
 if {[string match 4_* $stage]} {
     estimate_parasitics -placement
 } else {
-    read_spef $::env(TIMING_SPEF)
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $::env(TIMING_SPEF)]_$corner.spef
+    }
 }
 
 # SLACK
