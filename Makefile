@@ -39,7 +39,7 @@ SIGNOFF_OUT := build/signoff/lacewing
 
 checks-layout:
 	status=0; \
-	python3 scripts/supply_em.py --ir-dir $(SIGNOFF_OUT)/ir --def $(SIGNOFF_OUT)/layout/final.def || status=1; \
+	python3 scripts/supply_em.py --ir-dir $(SIGNOFF_OUT)/ir --def $(SIGNOFF_OUT)/layout/final.def --out build/supply_em || status=1; \
 	python3 scripts/clock_trunk.py --def $(SIGNOFF_OUT)/layout/final.def \
 		--spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; \
 	PDK_ROOT=$(PDK_ROOT) python3 scripts/check_floorplan.py --def $(LACEWING_BUILD)/6_final.def --stage final \
