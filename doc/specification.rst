@@ -1116,11 +1116,11 @@ drives a few tree buffers, and the worst drop is 0.39% of VDD, within the
 derivation's range of a few millivolts.
 
 Hand-off views
-==============Hand-off views
 ==============
 
 The Makefile builds the hand-off views from the final routed database with
-``make views``, into ``build/views/``.
+``make views``, into ``build/views/``, and ``make check-views`` holds them to
+the DEF and to sign-off. The integration notes say how each is made.
 
 .. list-table::
    :header-rows: 1
@@ -1136,12 +1136,14 @@ The Makefile builds the hand-off views from the final routed database with
      - timing models at the slow, typical and fast corners, each written in
        a session of its own from constraints without the board driver
    * - netlist
-     - the final Verilog netlist with pads, scan chains and clock tree
+     - the final Verilog netlist with pads, scan chains and clock tree, with
+       and without supply connections
    * - SPEF
-     - extracted parasitics, maximum RC for the slow corner and minimum RC for
-       the fast one
+     - one extraction of the final layout, with copies at 1.12 and 0.88 times
+       the capacitance for the slow and fast corners
    * - SDC
-     - the constraints of both modes as used at sign-off
+     - the constraints of each mode in one file, with the files they source
+       written in place
 
 Sign-off
 ========
