@@ -181,6 +181,30 @@ current, so the DC limit at the same derating is the only bound that the kit
 offers, and it errs on the safe side because a conductor tolerates more
 alternating than direct current.
 
+Floorplan rules
+---------------
+
+``scripts/check_floorplan.py`` holds a DEF and the flow settings to the
+floorplan and scan targets: the die aspect, utilization by cells and macros
+over the core box, the pads of each edge and their order, macro halos,
+orientations and pin sides, supply wires over the cells, and the nine scan
+chains traced from pad to pad. CI runs it on the placed DEF, where
+utilization may read up to 1.5 points low because the clock tree and the
+repairs are still to come. ``make checks-layout`` runs it on the final DEF
+with ``--stage final``, where utilization must be 52% within half a point and
+every signal wire and via must lie on Metal1 to Metal5. The bond pads'
+TopMetal2 ports are pins, not wiring, and are not judged. On the final DEF of
+the 2,380 x 3,332 um layout it reads 51.9% and 46,434 routed nets on Metal1
+to Metal5.
+
+The bad case ``tests/cases/floorplan/bad_layers.def`` routes one net on
+TopMetal1 through a TopVia1. Among the pad and chain failures of a DEF this
+small, it gives::
+
+    $ python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_layers.def --stage final
+    FAIL 1 signal nets have wires on TopMetal1, such as net_high
+    FAIL via TopVia1EWNS on ['TopMetal1', 'TopVia1'] joins 1 signal nets, such as net_high
+
 Scan shift simulation
 ---------------------
 
