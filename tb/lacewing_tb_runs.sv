@@ -963,13 +963,26 @@
     // are needed if the host side of adc_clk leaves reset through its synchronizer instead of with rst_n.
     localparam int REQUEST_EDGES = 6;
 
+    // Band 0 stores a pair every 32 edges from pointer 0 after a reset. The markers lie past the pairs that the
+    // marker write and the read-back frames can store, and the wait under CORE_RESET would carry the pointer past them.
+    localparam int SCAN_MARKERS = 48;
+    localparam int SCAN_MARKER_INDEX = 256;
+
+    task automatic scan_reset_pulse();
+        #(200.0);
+        rst_n = 1'b0;
+        #(50.0);
+        rst_n = 1'b1;
+        #(30.0);
+    endtask
+
     task automatic run_scan();
         logic [31:0] word;
         logic [31:0] state;
         logic [SCAN_CYCLES-1:0] scan_in[SCAN_CHAINS];
         logic [SCAN_CYCLES-1:0] scan_out[SCAN_CHAINS];
         int delay;
-        watchdog_cycles = 64'd20_000;
+        watchdog_cycles = 64'd40_000;
         functional_pins = 1'b0;
         hold_watch = 1'b0;
         adc_bus_free = 1'b1;
@@ -1000,6 +1013,53 @@
         spi_close();
         check(word == ID_VALUE, $sformatf("ID read in scan mode %0d adc_clk edges after its request: 0x%08h",
                                           REQUEST_EDGES, word));
+
+        // In scan mode spi_cs_n does not reset the frame logic, so every frame below follows a pulse of rst_n.
+
+        // With adc_clk stopped a two-word read is late at three loads, which leaves the late-read level high. A
+        // reset with adc_clk stopped must clear both synchronizer stages, or the first edge after it shows a late read.
+        scan_reset_pulse();
+        spi_read(ID, 2);
+        check(spi_rx[0] == 32'h0 && spi_rx[1] == 32'h0,
+              $sformatf("ID read with adc_clk stopped: 0x%08h, a late word reads 0", spi_rx[0]));
+        adc_clk_on = 1'b1;
+        wait_cycles(20);
+        adc_clk_on = 1'b0;
+        #(period_ns);
+        scan_reset_pulse();
+        adc_clk_on = 1'b1;
+        spi_read(STATUS, 1);
+        check((spi_rx[0] & 32'h1F) == 32'h0,
+              $sformatf("STATUS 0x%08h after a reset with adc_clk stopped, a late read from before it", spi_rx[0]));
+
+        // CORE_RESET resets nothing in scan mode, and the memories stay quiesced while it is set. Band 0 runs
+        // live after each reset, so its write pointer would pass the markers within the span of CORE_RESET.
+        adc_bus_free = 1'b0;
+        scan_reset_pulse();
+        begin
+            logic [31:0] markers[$];
+            int kept;
+            for (int i = 0; i < SCAN_MARKERS; i++)
+                markers.push_back(32'hC0DE_0000 + i);
+            fast_write(frame_address(0, SCAN_MARKER_INDEX), markers, 5.0);
+            scan_reset_pulse();
+            reg_write(CONTROL, 32'h1);
+            wait_cycles(32 * (SCAN_MARKER_INDEX + SCAN_MARKERS + 16));
+            scan_reset_pulse();
+            spi_read(frame_address(0, SCAN_MARKER_INDEX), SCAN_MARKERS);
+            kept = 0;
+            foreach (spi_rx[i])
+                if (spi_rx[i] == markers[i])
+                    kept++;
+            check(kept == SCAN_MARKERS,
+                  $sformatf("band 0 overwrote %0d of %0d frame words while CORE_RESET was set in scan mode",
+                            SCAN_MARKERS - kept, SCAN_MARKERS));
+        end
+        adc_clk_on = 1'b0;
+        adc_bus_free = 1'b1;
+        adc_data = 12'd0;
+        adc_chan = 1'b0;
+        #(period_ns);
 
         // pseudo-random shift at 40 ns on both chain clocks
         adc_half_ns = SCAN_HALF_NS;
