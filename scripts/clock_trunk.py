@@ -93,10 +93,16 @@ def read_def(path, pad, pin):
         words = statement.split()
         if len(words) > 1 and words[0] == "-":
             rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", statement)
-            if "VIARULE" not in words:
-                fail(f"{path}: via {words[1]} is not made from a via rule, which this check does not read")
-            cut = words[words.index("LAYERS") + 2]
-            vias[words[1]] = (cut, int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1)
+            if "VIARULE" in words:
+                cut = words[words.index("LAYERS") + 2]
+                vias[words[1]] = (cut, int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1)
+                continue
+            # A via drawn as rectangles: its cuts are the rectangles on a layer named as a cut.
+            layers = [words[index + 1] for index, word in enumerate(words) if word == "RECT"]
+            cuts = [layer for layer in layers if "Via" in layer or layer == "Cont"]
+            if not layers or len(set(cuts)) != 1:
+                fail(f"{path}: via {words[1]} has neither a via rule nor rectangles on one cut layer")
+            vias[words[1]] = (cuts[0], len(cuts))
 
     nets = def_section(text, "NETS")
     if nets is None:
@@ -296,9 +302,14 @@ def main():
             fail(f"via {name} of {net} has no cut layer with a limit")
         density = current_ma / (limits[cut] * count)
         current_ratio = max(current_ratio, density)
+        fewest, high, number = by_layer.get(cut, (count, density, 0))
+        by_layer[cut] = (min(fewest, count), max(high, density), number + 1)
     for layer in [name for name in kinds if name in by_layer]:
         low, high, total = by_layer[layer]
-        print(f"{layer:10s} {total:9.1f} um, width {low:.2f} times the default, current {high:.3f} of the limit")
+        if kinds[layer] == "CUT":
+            print(f"{layer:10s} {total:4d} vias, at least {low} cuts, current {high:.3f} of the limit")
+        else:
+            print(f"{layer:10s} {total:9.1f} um, width {low:.2f} times the default, current {high:.3f} of the limit")
 
     print(f"FIGURE clock_trunk_width_ratio {width_ratio:.3f}")
     print(f"FIGURE clock_trunk_rms_ratio {current_ratio:.4f}")
