@@ -46,7 +46,8 @@ checks-layout:
 		--config flow/config.mk || status=1; \
 	exit $$status
 
-# Scan flush and four-state runs on the final netlist, then the layout checks.
+# Scan flush and four-state runs on the final netlist, then the layout checks,
+# the hand-off views against the DEF and sign-off, and the pinout against the documents.
 own-checks:
 	status=0; \
 	$(MAKE) equivalence-final || status=1; \
@@ -54,6 +55,8 @@ own-checks:
 	$(MAKE) check-xprop-rtl || status=1; \
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(LACEWING_BUILD)/6_final.v || status=1; \
 	$(MAKE) checks-layout || status=1; \
+	$(MAKE) check-views || status=1; \
+	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def || status=1; \
 	exit $$status
 
 # PINOUT
