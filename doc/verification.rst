@@ -127,6 +127,23 @@ whole number of shift cycles d (0 to 1,000), the same d over the last 600
 cycles. ``spi_cs_n`` is high for eight cycles at cycle 1,100, inside that
 window.
 
+Between the ID read and the shift, the run checks two things that only scan
+mode can reach, because there ``rst_n`` resets the host side directly and
+``adc_clk`` may stop. ``spi_cs_n`` resets no frame logic in scan mode, so
+each frame below follows a pulse of ``rst_n``.
+
+- A two-word ID read with ``adc_clk`` stopped is late at three loads, which
+  leaves the late-read level high, and 20 edges carry it across. A pulse of
+  ``rst_n`` with ``adc_clk`` stopped must then clear both synchronizer
+  stages. STATUS, read in the first frame after that reset, must be 0, and a
+  stage without reset shows LATE_READ there.
+- CORE_RESET resets nothing in scan mode, and the memories must stay
+  quiesced while it is set. After a reset band 0 is live and stores a pair
+  every 32 edges from index 0. The run writes 48 markers at frame index 256,
+  sets CORE_RESET in the next frame and holds it for 320 pair times, which
+  would carry the write pointer past the markers, and then reads them back
+  after a reset. Every marker must be kept.
+
 On the RTL the chains are empty, each chain is its scan mux alone, and d is
 0 for all nine. There the run shows that the muxes select the chain inputs
 under ``scan_mode``, and nothing about resets during shift. On the
@@ -231,14 +248,17 @@ clock-gate models.
        reset, STATUS kept. The interrupted transform never reports done, and
        band 0 waits for interval 3 after the core reset.
    * - ``scan``
-     - 1,606
+     - 20,251
      - ``scan_mode`` high. A pulse of ``rst_n`` with ``adc_clk`` stopped and
-       an ID read given six ``adc_clk`` edges, then 1,600 shift cycles at
-       40 ns on both chain clocks with a pseudo-random bit into every chain
-       and ``spi_cs_n`` pulsed high.
-     - The ID word, and ``out_data[k]`` repeating ``adc_data[k]`` after a
-       fixed delay of 0 to 1,000 shift cycles, for all nine chains (see
-       Scan).
+       an ID read given six ``adc_clk`` edges. A late read and a reset with
+       ``adc_clk`` stopped. Frame markers and CORE_RESET held for 320 pair
+       times with band 0 live. Then 1,600 shift cycles at 40 ns on both
+       chain clocks with a pseudo-random bit into every chain and
+       ``spi_cs_n`` pulsed high.
+     - The ID word. STATUS 0 after the reset that follows the late read.
+       Every marker kept under CORE_RESET. ``out_data[k]`` repeating
+       ``adc_data[k]`` after a fixed delay of 0 to 1,000 shift cycles, for
+       all nine chains (see Scan).
 
 Every run but ``scan`` also checks that ``spi_miso`` is low outside read
 data (in headers, dummy fields, write frames and while ``spi_cs_n`` is high),
@@ -418,13 +438,106 @@ Not checked
 - ``mem_quiesce`` while the core is held in a host core reset cannot be seen
   at the pins. Every macro enable is low then anyway, because the units
   that drive them are in reset and the host side keeps ``hm_req`` low while
-  the core is down. The specification does not say what ``mem_quiesce`` does
-  when CORE_RESET is set in scan mode, so no run sets it there.
+  the core is down. Only scan mode, where CORE_RESET resets nothing, shows
+  it. The specification gives the quiesce of CORE_RESET without saying
+  whether it holds in scan mode. The ``scan`` run takes it as holding there,
+  which is what the RTL does, and this reading should be confirmed in the
+  specification.
 - Whether a restart pass sets the frame count to 1 or adds 1 to it cannot be
   told apart. RESTART clears the count, and nothing counts until the restart
-  pass ends, so the count is always 0 at that point.
+  pass ends, so the count is always 0 at that point. The proof under Mutants
+  shows this for the schedule alone, given that every pass ends before the
+  next ``go``.
 - The ``scan`` run has been made on the RTL only. It is written to pass on
   the synthesized and final netlists too, but has not yet been run there.
+
+Mutants
+=======
+
+The sign-off mutant check (``signoff run signoff/lacewing.toml --only mutants
+--out build/signoff/mutants_m -j 4``) left three survivors at commit
+``267528b``, with 28 of 30 caught over all modules and 19 of 20 in control
+logic. The bars are 26 of 30 and 14 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the runs missed it
+     - What covers it now
+   * - 21
+     - ``core_reset.v``, the value of ``quiesce`` in the branch taken while
+       the core is held down stuck at 0, so ``mem_quiesce`` falls one edge
+       after the core reset asserts
+     - In functional mode every macro enable is already low in a host core
+       reset, and the release of ``mem_quiesce`` is unchanged.
+     - ``scan`` run, markers kept under CORE_RESET in scan mode. The mutant
+       overwrote all 48.
+   * - 31
+     - ``sync_2ff.v``, the second stage of ``u_late_sync`` without reset
+     - In functional mode the host side leaves reset two edges after
+       ``rst_n`` rises, and ``adc_clk`` runs in every reset, so the stage
+       always loads 0 before the release.
+     - ``scan`` run, STATUS after a reset with ``adc_clk`` stopped. The
+       mutant read 0x10.
+   * - 92
+     - ``xform_schedule.v``, ``active_restart`` stuck at 0, so the done of a
+       restart pass adds 1 to the frame count instead of setting it to 1
+     - The count is 0 whenever a restart pass ends, so both give 1.
+     - Proof below. No run can catch it.
+
+Both bench checks were seen to fail on their mutant and to pass on the
+design, with the sign-off build of the mutants (``+signoff_mutant=N``) and
+the ``scan`` run. The same mutant check at commit ``73bb538`` gave the figures
+below. Mutant 92 is still reported as a survivor, because the check's own
+proof cannot see the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Commit ``267528b``
+     - Commit ``73bb538``
+     - Bar
+   * - all modules
+     - 28 of 30 (93.3%), survivors 21 and 31
+     - 30 of 30 (100%)
+     - 26 of 30
+   * - control logic
+     - 19 of 20 (95%), survivor 92
+     - 19 of 20 (95%), survivor 92 (proved below)
+     - 14 of 20
+
+With the longer ``scan`` run, ``signoff run signoff/lacewing.toml --only
+lock,design,bench --out build/signoff/bench_m -j 4`` passed at commit
+``fa0cb61`` (all seven runs), and the ``scan`` run passed in the simulator
+from seed 1. The new part of the run has not been run on the netlists or
+from the ten random starts under Results.
+
+Mutant 92 is equivalent in the chip but not in the schedule alone. The
+sign-off proof cuts the engine out, and with a free ``engine_done`` a second
+done of the same band after a restart pass raises the count to 2. In the
+chip, ``go`` comes only at offsets 0 and 8,192 of an interval, and a pass
+takes at most 7,500 cycles (6,182 measured), so each pass ends with one done
+before the next ``go``. ``tests/units/schedule/restart_proof.sh`` inserts a
+lemma into a copy of ``xform_schedule`` and proves it by k-induction
+(SymbiYosys, yices, depth 4). The engine is modelled as busy from ``go`` to
+its done, and two assumptions hold for it:
+
+- ``engine_done`` comes only while a pass runs.
+- ``go`` never comes while a pass runs.
+
+The lemma says that a pending restart keeps the frame count at 0, that a
+``go`` of a restart pass and a running restart pass see the count at 0, and
+that a counted done with ``active_restart`` set finds the count at 0. There
+``frames_next`` is 1 with or without ``active_restart``, and
+``frames_next`` is read only under ``counted``, so the mutant changes no
+output. The proof passed (``DONE (PASS)``, successful proof by k-induction)
+at commit ``73bb538``. With either assumption removed the induction step
+fails and the script exits 1. The pass-length assumption itself is not
+proved. It rests on the specification's 7,500-cycle limit and the
+``transform_cycles`` figure of the runs.
 
 Regenerating the vectors
 ========================
