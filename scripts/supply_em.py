@@ -237,6 +237,27 @@ def generated_via(words, dbu):
             "cuts": {cut: rows * columns}, "cut_box": {cut: centred(0, 0)}}
 
 
+def drawn_via(words, dbu, cut_layers, path):
+    """Metal boxes, cut box and cut count of a DEF via drawn as rectangles."""
+    metal, cuts = {}, {}
+    for index, word in enumerate(words):
+        if word != "RECT":
+            continue
+        layer = words[index + 1]
+        try:
+            x0, y0, x1, y1 = (float(words[index + offset]) / dbu for offset in (3, 4, 7, 8))
+        except (ValueError, IndexError):
+            fail(f"{path}: a rectangle of via {words[0]} does not parse")
+        box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+        (cuts if layer in cut_layers else metal).setdefault(layer, []).append(box)
+    if len(cuts) != 1 or not metal:
+        fail(f"{path}: via {words[0]} has neither a via rule nor rectangles on one cut layer and metal")
+    (cut, boxes), = cuts.items()
+    cut_box = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+               max(box[2] for box in boxes), max(box[3] for box in boxes))
+    return {"metal": metal, "cuts": {cut: len(boxes)}, "cut_box": {cut: cut_box}}
+
+
 def read_def(path, nets, macros, lef_vias, cut_layers):
     """Special wires, via arrays and supply pins of each net, and the outlines of placed blocks."""
     try:
@@ -257,9 +278,10 @@ def read_def(path, nets, macros, lef_vias, cut_layers):
     for statement in (def_section(text, "VIAS") or "").split(";"):
         words = statement.split()
         if words and words[0] == "-":
-            if "VIARULE" not in words:
-                fail(f"{path}: via {words[1]} is not made from a via rule, which this check does not read")
-            vias[words[1]] = generated_via(words[1:], dbu)
+            if "VIARULE" in words:
+                vias[words[1]] = generated_via(words[1:], dbu)
+            else:
+                vias[words[1]] = drawn_via(words[1:], dbu, cut_layers, path)
 
     # Special wires and via arrays
     wires = {net: [] for net in nets}
