@@ -41,7 +41,10 @@ check_antennas
 source $::env(ECO_REPAIR_TCL)
 
 # CLOCK TRUNK
+# A wider piece can stand too close to a neighbour that was routed beside the
+# taper. The router then moves the neighbour and keeps the trunk as written.
 source flow/trunk_width.tcl
+detailed_route -output_drc $build/reports/5_4_trunk_drc.rpt -verbose 1
 
 # FILLERS
 filler_placement $::env(FILL_CELLS)
