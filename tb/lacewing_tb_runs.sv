@@ -968,8 +968,14 @@
     localparam int SCAN_MARKERS = 48;
     localparam int SCAN_MARKER_INDEX = 256;
 
+    // A host memory write lands up to 21 adc_clk edges after the rising spi_sck edge of its last bit (two
+    // synchronizer stages, capture, the access request and up to 16 edges waiting for the host phase), and a
+    // pulse of rst_n before that drops it. With adc_clk stopped nothing moves, so the pulse needs no wait.
+    localparam int HOST_WRITE_EDGES = 21;
+
     task automatic scan_reset_pulse();
-        #(200.0);
+        if (adc_clk_on)
+            wait_cycles(HOST_WRITE_EDGES);
         rst_n = 1'b0;
         #(50.0);
         rst_n = 1'b1;
@@ -1042,6 +1048,13 @@
             for (int i = 0; i < SCAN_MARKERS; i++)
                 markers.push_back(32'hC0DE_0000 + i);
             fast_write(frame_address(0, SCAN_MARKER_INDEX), markers, 5.0);
+            scan_reset_pulse();
+
+            // The last marker is the only one whose write can still be in flight when the frame ends.
+            spi_read(frame_address(0, SCAN_MARKER_INDEX + SCAN_MARKERS - 1), 1);
+            check(spi_rx[0] == markers[SCAN_MARKERS - 1],
+                  $sformatf("last marker read 0x%08h before CORE_RESET, its write was lost to the reset after its frame",
+                            spi_rx[0]));
             scan_reset_pulse();
             reg_write(CONTROL, 32'h1);
             wait_cycles(32 * (SCAN_MARKER_INDEX + SCAN_MARKERS + 16));
