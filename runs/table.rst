@@ -62,3 +62,30 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 19
      - 0 (router), density 0; main rules and sign-off pending
      - 0.78 without decaps
+   * - ``drc_landed`` (whole DRC deck on the run above)
+     - 3eb4716
+     - sign-off drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 counted; 990 Pad.fR noted at the kit's bond pads (5,034 s)
+     - 0.78 without decaps
+   * - ``outline_52`` first run (core 1,680 um, macros as before, pad straps)
+     - e245593 less the macro move
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - 709
+     - 504 (TopVia2 at the pad straps)
+     - 0.75 placed
+   * - ``outline_52`` second run (window SRAM in the upper row)
+     - c07e295
+     - routed, ECO, GDS
+     - +0.365 (flow, scan path); adc_clk +1.15
+     - 0.000
+     - +0.253 (slow), +0.127 (fast)
+     - 2
+     - 0 (router); 1 Metal4 spacing at the widened trunk in sign-off's check
+     - 0.782
