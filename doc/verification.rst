@@ -139,10 +139,20 @@ each frame below follows a pulse of ``rst_n``.
   stage without reset shows LATE_READ there.
 - CORE_RESET resets nothing in scan mode, and the memories must stay
   quiesced while it is set. After a reset band 0 is live and stores a pair
-  every 32 edges from index 0. The run writes 48 markers at frame index 256,
-  sets CORE_RESET in the next frame and holds it for 320 pair times, which
-  would carry the write pointer past the markers, and then reads them back
-  after a reset. Every marker must be kept.
+  every 32 edges from index 0. The run writes 48 markers at frame index 256
+  at 100 MHz SCK, reads the last one back in the next frame, sets CORE_RESET
+  in the frame after that and holds it for 320 pair times, which would carry
+  the write pointer past the markers, and then reads them back after a
+  reset. Every marker must be kept.
+
+A pulse of ``rst_n`` drops a host write that has not landed yet. A memory
+write lands at most 21 ``adc_clk`` edges after the rising ``spi_sck`` edge
+of its last bit: two synchronizer stages, capture, the access request, up to
+16 edges waiting for the host phase, and the write itself. While ``adc_clk``
+runs, the run therefore waits 21 edges after each frame before it pulses
+``rst_n``. Only the last marker can still be in flight when its frame ends,
+so its read-back before CORE_RESET tells a write lost to that reset from an
+overwrite under CORE_RESET.
 
 On the RTL the chains are empty, each chain is its scan mux alone, and d is
 0 for all nine. There the run shows that the muxes select the chain inputs
@@ -248,7 +258,7 @@ clock-gate models.
        reset, STATUS kept. The interrupted transform never reports done, and
        band 0 waits for interval 3 after the core reset.
    * - ``scan``
-     - 20,251
+     - 20,545
      - ``scan_mode`` high. A pulse of ``rst_n`` with ``adc_clk`` stopped and
        an ID read given six ``adc_clk`` edges. A late read and a reset with
        ``adc_clk`` stopped. Frame markers and CORE_RESET held for 320 pair
@@ -256,9 +266,9 @@ clock-gate models.
        chain clocks with a pseudo-random bit into every chain and
        ``spi_cs_n`` pulsed high.
      - The ID word. STATUS 0 after the reset that follows the late read.
-       Every marker kept under CORE_RESET. ``out_data[k]`` repeating
-       ``adc_data[k]`` after a fixed delay of 0 to 1,000 shift cycles, for
-       all nine chains (see Scan).
+       The last marker written before CORE_RESET, and every marker kept
+       under it. ``out_data[k]`` repeating ``adc_data[k]`` after a fixed
+       delay of 0 to 1,000 shift cycles, for all nine chains (see Scan).
 
 Every run but ``scan`` also checks that ``spi_miso`` is low outside read
 data (in headers, dummy fields, write frames and while ``spi_cs_n`` is high),
@@ -448,8 +458,19 @@ Not checked
   pass ends, so the count is always 0 at that point. The proof under Mutants
   shows this for the schedule alone, given that every pass ends before the
   next ``go``.
-- The ``scan`` run has been made on the RTL only. It is written to pass on
-  the synthesized and final netlists too, but has not yet been run there.
+- The frame-marker check rests on the macros keeping their words over a
+  pulse of ``rst_n``, which the specification leaves undefined ("The memory
+  contents are undefined after rst_n", under Resets). The design keeps them,
+  because the pad reset raises ``mem_quiesce`` at once and every macro
+  enable falls with it. This reading should be confirmed in the
+  specification.
+- The 21-edge bound on a host memory write is read from the RTL. The
+  interface description gives no bound on when a write lands, so a change
+  of the crossing or the host phase can make the wait too short. The
+  read-back of the last marker then fails and names the cause.
+- Sign-off's own gate-level check has not been run again since the change
+  below (it needs a whole layout). The ``scan`` run was made on both
+  netlists in a copy of its build (see Gate-level scan run).
 
 Mutants
 =======
@@ -511,9 +532,13 @@ proof cannot see the engine.
 
 With the longer ``scan`` run, ``signoff run signoff/lacewing.toml --only
 lock,design,bench --out build/signoff/bench_m -j 4`` passed at commit
-``fa0cb61`` (all seven runs), and the ``scan`` run passed in the simulator
-from seed 1. The new part of the run has not been run on the netlists or
-from the ten random starts under Results.
+``fa0cb61`` (all seven runs). At commit ``54e476f`` the same command with
+``--out build/signoff/bench_g`` passed again (bench 11 of 11 items), and the
+``scan`` run passed on the RTL from zeroed state, from all ones and from
+seeds 1 to 10. In a copy of the sign-off mutant build at that commit, the
+``scan`` run failed on mutant 21 (all 48 markers overwritten, the last marker
+read back right before CORE_RESET) and on mutant 31 (STATUS 0x00000010), and
+passed without a mutant.
 
 Mutant 92 is equivalent in the chip but not in the schedule alone. The
 sign-off proof cuts the engine out, and with a free ``engine_done`` a second
@@ -538,6 +563,87 @@ at commit ``73bb538``. With either assumption removed the induction step
 fails and the script exits 1. The pass-length assumption itself is not
 proved. It rests on the specification's 7,500-cycle limit and the
 ``transform_cycles`` figure of the runs.
+
+Gate-level scan run
+===================
+
+Sign-off's gate-level check in ``build/signoff/next2`` failed the ``scan``
+run on the synthesized netlist from every start (seeds 1 to 3 and all ones)
+and passed it on the final netlist. From all ones:
+
+::
+
+   191468000 DBG 47 0xffffffff
+   191468000 ERROR band 0 overwrote 1 of 48 frame words while CORE_RESET was set in scan mode
+
+The failing word was the last marker (frame index 303). It read 0xFFFFFFFF
+from the all-ones start and a different value from each seed, which is the
+macro's power-up content, so the marker had never been written. Band 0 did
+not overwrite it.
+
+The two netlists were not run with the same bench. Both benches were
+compiled from the working copy in the minutes before commit ``fa0cb61``.
+The synthesized netlist's bench came from an earlier edit of the ``scan``
+run, in whose generated code each pulse of ``rst_n`` follows the frame
+before it at once, without the 200 ns pause of ``fa0cb61``, and its run ends
+after 20,191 edges against 20,251. The final netlist's bench came a few
+minutes later and had the pause. Without the pause, ``rst_n`` fell 40 ns
+after the last rising ``spi_sck`` edge of the marker frame, while the last
+marker's write still waited for its host phase. The interface description
+allows this, since ``rst_n`` drops any access in flight (Where requests
+meet). In these runs such a write lands about 130 ns after the edge.
+
+It is a fault of the bench alone. With the earlier edit rebuilt, the RTL
+fails in the same way (20,191 edges, word 47 at 0xFFFFFFFF from all ones),
+and so do both netlists, with the values of the sign-off logs for word 47
+from every start (0x16EE0CA2 from seed 1). The synthesized netlist keeps
+every register of the core reset, and its ``quiesce`` and ``core_run`` logic
+and band 0's macro enable, read by hand against ``core_reset.v`` and
+``frame_buffer.v``, are the same functions. At
+``fa0cb61`` band 0's frame writes (time, address and data) are the same on
+the RTL and the synthesized netlist over the whole run. So we found no
+zero-delay race, no register removed or merged, and no difference of
+function behind this failure.
+
+The 200 ns pause of ``fa0cb61`` leaves 30 ns over the 21-edge bound at a
+10 ns period, but it was not derived and a lost write was reported as an
+overwrite. Commit ``54e476f`` waits 21 ``adc_clk`` edges before each pulse
+while the clock runs and reads the last marker back before CORE_RESET. With
+no wait, the new check fails on the RTL from every start (for example "last marker read
+0xffffffff before CORE_RESET, its write was lost to the reset after its
+frame" from all ones), followed by the overwrite message.
+
+The gate-level runs used sign-off's flattened netlists and models, built as
+its ``build.log.cmd`` gives, in ``build/gatesim_g``. For the first two rows
+a print of every 1024x32 macro write was added to the SRAM model (and, for
+the first, of the ``rst_n`` and ``spi_cs_n`` edges), and the last row used
+the models unchanged. Each cell gives the result from seeds 1 to 3 and all
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - RTL
+     - Synthesized netlist
+     - Final netlist
+   * - earlier edit, no pause (as in sign-off's build)
+     - fails, word 47
+     - fails, word 47
+     - fails, word 47
+   * - ``fa0cb61``, 200 ns pause
+     - passes
+     - passes
+     - passes
+   * - ``54e476f``, 21 edges and the last marker read back
+     - passes (also seeds 4 to 10 and zeroed)
+     - passes
+     - passes
+
+The earlier edit was rebuilt by hand from the generated code, and it matches
+the failing log in edge count and in the value of word 47, but not in the
+time of the check (192,748 ns against 191,468 ns). Sign-off's ``gatesim``
+has not been rerun.
 
 Regenerating the vectors
 ========================
