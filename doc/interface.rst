@@ -241,6 +241,11 @@ and STATUS.LATE_READ is set. The words after it are still the right ones or
 zero, never a wrong word. Within 25 MHz and the engine's answer of at most 18
 cycles, no read is late.
 
+A memory write lands at most 21 ``adc_clk`` cycles after the last ``spi_sck``
+edge of its frame: two synchronizer stages, the capture of the request, up to
+16 cycles for the host phase and the write itself. A pad reset within that
+time drops the write.
+
 Frame timing
 ------------
 

@@ -432,9 +432,12 @@ first frame. The board must keep these rules:
 - ``spi_cs_n`` falls at least half an ``spi_sck`` period before the first
   rising edge of a frame.
 
-The memory contents are undefined after ``rst_n``. A host core reset keeps
-them, because ``mem_quiesce`` drops every macro enable before the reset
-asserts. A transform that runs at that moment is lost. After any core reset
+The memory contents are undefined at power-up. ``rst_n`` raises
+``mem_quiesce`` at once, so the macros keep their contents through a pad
+reset, except a write still in flight, which is dropped. A host core reset
+keeps them too, because ``mem_quiesce`` drops every macro enable before the
+reset asserts. In scan mode the core-reset bit no longer resets the core,
+but it still raises ``mem_quiesce``, so the memories hold while it is set. A transform that runs at that moment is lost. After any core reset
 the front end accepts words from the first channel-A word, the interval
 counter starts again from 0, and each band skips its scheduled transforms
 until it has stored 1,024 live pairs.
