@@ -17,6 +17,11 @@ set ::top_via [$tech findLayer TopVia2]
 set pad_depth [expr {round(180.0 * $dbu)}]
 set strap_spacing [expr {round(3.0 * $dbu)}]
 set min_piece [expr {round(6.0 * $dbu)}]
+
+# Top metal wider than 30 um needs slits, so a strap is cut into pieces of at
+# most 24 um with 4 um between them.
+set max_piece [expr {round(24.0 * $dbu)}]
+set slit [expr {round(4.0 * $dbu)}]
 set ::cut_size [expr {round(0.9 * $dbu)}]
 set ::cut_spacing [expr {round(1.06 * $dbu)}]
 set ::cut_enclosure [expr {round(0.5 * $dbu)}]
@@ -137,6 +142,18 @@ proc net_cuts {net box} {
     return $found
 }
 
+# Pieces of at most max_piece, evenly spread over the range lo..hi with slits between them
+proc slit_pieces {lo hi max_piece slit} {
+    set count [expr {int(ceil(double($hi - $lo + $slit) / ($max_piece + $slit)))}]
+    set width [expr {($hi - $lo - ($count - 1) * $slit) / $count}]
+    set pieces {}
+    for {set index 0} {$index < $count} {incr index} {
+        set start [expr {$lo + $index * ($width + $slit)}]
+        lappend pieces [list $start [expr {$start + $width}]]
+    }
+    return $pieces
+}
+
 # A TopVia2 array filling a box
 proc via_array {block box} {
     global top1 top2 top_via cut_size cut_spacing cut_enclosure
@@ -228,7 +245,10 @@ foreach inst [$block getInsts] {
             lappend blocked [list [expr {$oy0 - $strap_spacing}] [expr {$oy1 + $strap_spacing}]]
         }
     }
-    set pieces [free_pieces [expr {$vertical ? $sx0 : $sy0}] [expr {$vertical ? $sx1 : $sy1}] $blocked $min_piece]
+    set pieces {}
+    foreach free [free_pieces [expr {$vertical ? $sx0 : $sy0}] [expr {$vertical ? $sx1 : $sy1}] $blocked $min_piece] {
+        lappend pieces {*}[slit_pieces {*}$free $max_piece $slit]
+    }
     if {![llength $pieces]} {
         utl::error FLW 513 "no room for the strap of [$inst getName]"
     }
