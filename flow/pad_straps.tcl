@@ -142,14 +142,20 @@ proc net_cuts {net box} {
     return $found
 }
 
+# Every edge and via centre on a 10 nm grid, twice the manufacturing grid
+proc on_grid {value} {
+    return [expr {10 * int(floor($value / 10.0))}]
+}
+
 # Pieces of at most max_piece, evenly spread over the range lo..hi with slits between them
 proc slit_pieces {lo hi max_piece slit} {
     set count [expr {int(ceil(double($hi - $lo + $slit) / ($max_piece + $slit)))}]
     set width [expr {($hi - $lo - ($count - 1) * $slit) / $count}]
     set pieces {}
     for {set index 0} {$index < $count} {incr index} {
-        set start [expr {$lo + $index * ($width + $slit)}]
-        lappend pieces [list $start [expr {$start + $width}]]
+        set start [on_grid [expr {$lo + $index * ($width + $slit)}]]
+        set end [expr {$index == $count - 1 ? $hi : [on_grid [expr {$start + $width}]]}]
+        lappend pieces [list $start $end]
     }
     return $pieces
 }
@@ -158,8 +164,8 @@ proc slit_pieces {lo hi max_piece slit} {
 proc via_array {block box} {
     global top1 top2 top_via cut_size cut_spacing cut_enclosure
     lassign $box x0 y0 x1 y1
-    set columns [expr {($x1 - $x0 - 2 * $cut_enclosure + $cut_spacing) / ($cut_size + $cut_spacing)}]
-    set rows [expr {($y1 - $y0 - 2 * $cut_enclosure + $cut_spacing) / ($cut_size + $cut_spacing)}]
+    set columns [expr {($x1 - $x0 - 20 - 2 * $cut_enclosure + $cut_spacing) / ($cut_size + $cut_spacing)}]
+    set rows [expr {($y1 - $y0 - 20 - 2 * $cut_enclosure + $cut_spacing) / ($cut_size + $cut_spacing)}]
     set name "pad_strap_via_${columns}x${rows}"
     set via [$block findVia $name]
     if {$via eq "NULL"} {
@@ -180,7 +186,7 @@ proc via_array {block box} {
         set via [odb::dbVia_create $block $name]
         $via setViaParams $params
     }
-    return [list $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {$columns * $rows}]]
+    return [list $via [on_grid [expr {($x0 + $x1) / 2}]] [on_grid [expr {($y0 + $y1) / 2}]] [expr {$columns * $rows}]]
 }
 
 # RING ORDER
@@ -236,8 +242,18 @@ foreach inst [$block getInsts] {
     } else {
         set band $strap
     }
+    # Stripe ends of either net keep 3 um from the strap, since a narrower gap
+    # breaks the top metals' spacing and a joint would make them too wide.
+    # The ring of the strap's own net, long along the pad row, is its target.
     set blocked {}
-    foreach shape [net_shapes $other $strap_layer $band] {
+    set shapes [net_shapes $other $strap_layer $band]
+    foreach shape [net_shapes $net $strap_layer $band] {
+        lassign $shape ox0 oy0 ox1 oy1
+        if {($vertical ? $ox1 - $ox0 : $oy1 - $oy0) < round(100.0 * $dbu)} {
+            lappend shapes $shape
+        }
+    }
+    foreach shape $shapes {
         lassign $shape ox0 oy0 ox1 oy1
         if {$vertical} {
             lappend blocked [list [expr {$ox0 - $strap_spacing}] [expr {$ox1 + $strap_spacing}]]
