@@ -10,10 +10,10 @@ sealed modules that run continuously for 15 years at junction temperatures up
 to 125 C, which is why every supply wire was sized against a derated current
 limit.
 
-These notes describe the landed layout of commit ``3eb4716``, whose die is
-2,400 x 3,360 um. That layout is not signed off (see Open items below). The
-specification's section Floorplan now plans a die of 2,380 x 3,332 um, and the
-pinout and every view will change when that layout lands.
+These notes describe the layout of commit ``6e6ff00``, whose die is
+2,380 x 3,332 um, built from a clean clone with ``make signoff``. Its
+sign-off is recorded in ``runs/signoff_final.rst`` and the README gives its
+status.
 
 Pinout
 ======
@@ -23,7 +23,7 @@ timing, and the specification's section Pad ring gives the slot of every pad.
 The Lacewing-PNA pinout gives the centre of every bond pad, generated from the
 final DEF. Each bond pad is 70 x 70 um on TopMetal2, centred on its pad cell
 and 105 um inside the die edge. The closest bond pads are on the east edge,
-90.0 um apart centre to centre. Every signal pad works at IOVDD levels.
+89.0 um apart centre to centre. Every signal pad works at IOVDD levels.
 
 Supplies and power-up
 =====================
@@ -55,9 +55,9 @@ Supplies and power-up
 Timing was analysed at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical)
 and 1.32 V and -40 C (fast). Every supply pad must be bonded. The core grid is
 fed only at the six VDD and six VSS pads, and its drop and current figures
-assume all of them. The sign-off power analysis of the landed layout gives
-53.3 mW on the peak workload at the typical corner, of which 17.9 mW is in
-the pad cells. The power integrity notes give the grid, its drop and its
+assume all of them. The sign-off power analysis gives 54.0 mW on the peak
+workload at the typical corner, of which 17.9 mW is in the pad cells. Each
+supply pad joins its own core ring by a strap of its own. The power integrity notes give the grid, its drop and its
 currents. The stream outputs switch 19 pads of 30 mA drive into up to 8 pF
 each at 100 MHz, all on the east edge, so IOVDD and IOVSS need their
 decoupling close to that edge.
@@ -160,9 +160,10 @@ and the receiver. The output pads' own capacitance limit (0.7 pF to 2.63 pF)
 lies below that load, although their delay tables reach 30 pF, and the
 sign-off configuration lists their outside pins with that reason.
 
-The slacks below are the worst of each group in sign-off's func timing of the
-landed layout (``signoff run signoff/lacewing.toml --only timing -j 4``,
-output in ``build/signoff/density_timing``), with 5% on-chip variation.
+The slacks below are the worst of each group in the func timing of the whole
+sign-off run on the layout of commit ``a0c1e19`` (``make signoff``, output in
+``build/signoff/lacewing``), with 5% on-chip variation. The layout of commit
+``6e6ff00`` and later differs from it only in the supply pad straps.
 
 .. list-table::
    :header-rows: 1
@@ -175,45 +176,49 @@ output in ``build/signoff/density_timing``), with 5% on-chip variation.
      - Hold slack, fast
    * - ``adc_data[11:0]``, ``adc_chan``
      - valid 1.0 ns to 4.5 ns after the rising ``adc_clk`` edge
-     - 1.317
-     - 0.607
-     - 3.613
-     - 0.731
+     - 0.437 (see below)
+     - 0.673
+     - 3.296
+     - 0.657
    * - ``out_data[15:0]``, ``out_valid``, ``out_chan``
      - output delay 0 ns to 4.0 ns against ``out_clk``, 8 pF
-     - 1.586
-     - 1.203
-     - 4.002
-     - 0.225
+     - 1.599
+     - 1.229
+     - 3.878
+     - 0.306
    * - ``spi_mosi``, ``spi_cs_n``
      - driven 0 ns to 8 ns after the falling ``spi_sck`` edge
-     - 9.187
-     - 2.543
-     - 10.722
-     - 0.951
+     - 8.994
+     - 2.741
+     - 10.692
+     - 0.971
    * - ``spi_miso``
      - output delay 0 ns to 8 ns against the rising ``spi_sck`` edge, 8 pF
-     - 4.092
-     - 26.544
-     - 8.523
-     - 22.478
+     - 3.135
+     - 27.001
+     - 8.112
+     - 22.723
    * - ``rst_n``
      - delay bounded at 10 ns, no hold
-     - 5.952
+     - 5.578
      -
-     - 8.370
+     - 8.229
      -
    * - ``irq``
      - delay bounded at 10 ns, no hold, 8 pF
-     - 3.831
+     - 4.047
      -
-     - 7.517
+     - 7.586
      -
 
-All slacks are in ns. The ADC bus binds hold at the slow corner, as the
-specification's section Clock tree explains. At 8 pF the stream changes no
-earlier than 0.275 ns after an ``out_clk`` edge at the fast corner, and settles
-at least 5.9 ns before the next edge at the slow corner.
+The worst setup slack of the ADC bus (0.437 ns) is the scan input of chain 8,
+from ``adc_data[8]`` through its hold buffers to the scan data pin of
+``u_core.u_host.u_spi.miso_reg``, which sign-off times in func mode too. The
+capture registers of the bus (``u_capture.pad_data``) have 1.50 ns.
+
+All slacks are in ns. At 8 pF the stream changes no earlier than 0.306 ns
+after an ``out_clk`` edge at the fast corner, and settles at least 5.6 ns
+before the next edge at the slow corner.
 
 Scan and test
 =============
@@ -316,9 +321,9 @@ loads, and the 5% derate above, is timed with OpenSTA, and the worst setup and
 hold slack of every clocked port is compared with sign-off's slack at the same
 corner.
 
-We ran ``make views`` and ``make check-views
-VIEWS_SIGNOFF=build/signoff/density_timing``, with output folders of our own,
-at commit ``402e9ab`` on the landed layout. Every check passed:
+``make signoff`` runs ``make views`` and ``make check-views`` against its own
+whole sign-off run. On the layout of commit ``a0c1e19``, built from a clean
+clone, every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -335,23 +340,23 @@ at commit ``402e9ab`` on the landed layout. Every check passed:
    * - abstract
      - DEF pins and die
      - same size, pin names, direction, use, layer and shapes within 0.001 um
-     - 2,400 x 3,360 um, 45 pins, 68 shapes, none differ
+     - 2,380 x 3,332 um, 45 pins, 68 shapes, none differ
    * - netlists
      - DEF components and pins
      - same instances and masters, physical-only cells aside, same ports
-     - 171,108 instances of the 189,338 components (18,230 physical-only),
+     - 165,211 instances, with the 18,606 physical-only components aside,
        none differ. 41 ports, or 45 with supplies. Every instance of
        ``lacewing.pg.v`` connects a supply net.
    * - parasitics
      - sign-off's slow, typical and fast SPEF
      - same nets, total capacitance of each within 1% or 0.1 fF
-     - 46,201 nets with 534.691 pF, 477.403 pF and 420.115 pF in all, the
+     - 46,434 nets with 528.428 pF, 471.811 pF and 415.193 pF in all, the
        same as sign-off's, and no net differs
    * - timing models
      - sign-off's func slack at the same corner
-     - 34 ports in setup and hold, each within 0.1 ns
-     - worst differences -0.030 ns (slow, ``out_data[8]`` setup), +0.017 ns
-       (typical), +0.012 ns (fast)
+     - 68 port slacks in setup and hold, each within 0.1 ns
+     - worst differences -0.027 ns (slow, ``out_data[0]`` setup), +0.017 ns
+       (typical), +0.011 ns (fast)
 
 Each check was seen to fail on a bad input: a constraint file naming a
 missing port, an abstract with one pin moved by 1 um, a netlist without one
@@ -375,27 +380,13 @@ These were not checked:
 Open items
 ==========
 
-The chip is not signed off. The first five items stand in
-``signoff/pending`` or the README's status, and the last three were found
-while the views were made.
+The README gives the sign-off status of the layout that these notes
+describe, and ``runs/release_1_0.rst`` the release run. These weaknesses stay
+as they are:
 
-- DRC of the landed layout. The main rules, the back-end rules with the
-  recommended rule Pad.fR (which the first layout broke where each bond pad
-  meets its pad cell) and three extra-rule parts had not finished.
-- The ``adc_clk`` trunk stays at the default width on 1.9 um of the router's
-  pin-access taper, against twice the default width for the rest.
-- Core utilization is 50.8% against the specification's 52%, and the next
-  floorplan (2,380 x 3,332 um) is planned to close it.
-- Supply EM of the landed layout has no figure yet, because the project's
-  script did not finish on its decap cells. The first routed layout measured
-  21.4% of the derated limit.
-- The whole sign-off has not been run on the landed layout. Timing, placement,
-  macros, grid, routing, antennas, power, IR drop and LVS ran in partial runs.
-- The views' IOVDD ``voltage_map`` and the derate that must be applied to the
-  models, both described above, are weaknesses of the model writer that we
-  left as they are.
-- OpenROAD writes the views' parasitics and OpenSTA runs the model check,
-  which the tool list in ``tools/README.rst`` does not yet name.
-- The specification's section Hand-off views still describes the older
-  views (one SPEF per corner at maximum and minimum RC, constraints as
-  separate files).
+- The views' IOVDD ``voltage_map`` reads the core voltage, and the 5% derate
+  must be applied to the models by the integrator, both described above.
+- The models cover func mode only, and leave out the bounded delays of
+  ``rst_n`` and ``irq``.
+- The platform has one set of extraction rules, so the slow and fast SPEF are
+  the typical extraction scaled by 1.12 and 0.88 in capacitance.

@@ -2,13 +2,17 @@ Power integrity
 ===============
 
 The core runs from VDD and VSS at 1.2 V, fed by six supply pads per rail
-spread over the four edges. Each pad cell's core-side bus is joined to the
-core ring by straps on TopMetal2 (3.33 um and 13.33 um wide). The ring is
-9 um wide on TopMetal1 and TopMetal2. Inside it, 16 um stripes run every
-100 um, vertical on TopMetal1 and horizontal on TopMetal2. Via stacks take
-the TopMetal1 stripes down to the 0.44 um Metal1 followpins of the rows.
-Over the SRAMs, 6 um Metal5 straps every 30 um meet the macros' Metal4 supply
-pins and rise to TopMetal1.
+spread over the four edges. Each supply pad joins the core ring of its own
+net by a strap across the 30 um band between the pad cells and the core: a
+VDD strap starts on the pad's TopMetal2 pin, a VSS strap on the pad's
+TopMetal1 VSS bus, and each is cut into three or four pieces of at most 24 um
+with 4 um slits. The ring is 9 um wide on TopMetal1 (west and east) and
+TopMetal2 (north and south), with VDD outside. Inside it, 16 um stripes run
+every 100 um, vertical on TopMetal1 and horizontal on TopMetal2, and every
+stripe reaches the ring of its net at both ends. Two-cut via stacks take the
+TopMetal1 stripes down to the 0.44 um Metal1 followpins of the rows. Over the
+SRAMs, 6 um Metal5 straps every 30 um meet the macros' Metal4 supply pins and
+rise to TopMetal1.
 
 The specification's targets hold at 1.25 times the power of the peak
 workload:
@@ -16,31 +20,35 @@ workload:
 - static IR drop within 2% per rail;
 - every supply wire and via under 60% of the technology LEF's DC current
   limit, a derating for 15 years of continuous use at junction temperatures
-  up to 125 C.
-
-This is a draft. The figures come from the landed layout of commit
-``3eb4716`` and will be refreshed from the closed layout.
+  up to 125 C;
+- the ``adc_clk`` trunk from the pad to the first buffer level at least twice
+  the default width, with its RMS current under the same derated limit.
 
 Runs
 ----
 
-Every figure below comes from one of two runs:
+Every figure below comes from the layout of commit ``6e6ff00`` (the straps
+in pieces), built from a clean clone with ``make signoff``, and from that
+run's whole sign-off (``signoff run signoff/lacewing.toml -j 14 --record``),
+whose output is ``build/signoff/lacewing``. Power and IR come from its
+``report.json``. The supply EM and clock trunk figures come from our scripts
+on that run's current files, parasitics and DEF, as ``make checks-layout``
+runs them::
 
-- the sign-off run of the landed layout of commit ``3eb4716``, whose output
-  is ``build/signoff/new_layout``. Its report lists the checks placement,
-  macros, grid, antenna, power and ir as passed and routing as open. Power
-  and IR come from its ``report.json`` and ``power/`` folder.
-- our supply EM script on that run's current files and DEF::
+    python3 scripts/supply_em.py --ir-dir build/signoff/lacewing/ir \
+        --def build/signoff/lacewing/layout/final.def --out build/supply_em
+    python3 scripts/clock_trunk.py --def build/signoff/lacewing/layout/final.def \
+        --spef build/signoff/lacewing/parasitics/typ_1p20V_25C.spef
 
-      python3 scripts/supply_em.py --ir-dir build/signoff/new_layout/ir \
-          --def build/signoff/new_layout/layout/final.def --out build/supply_em
-
-The tables are generated from both by ``scripts/power_tables.py`` and
-included below section by section.
-To refresh them after a new sign-off run::
+The tables are generated from the report and the EM script's CSV by
+``scripts/power_tables.py``, and the drop maps by ``scripts/ir_map.py``::
 
     python3 scripts/power_tables.py --report build/signoff/lacewing/report.json \
         --em build/supply_em/supply_em.csv --out doc/power_integrity_tables.rst
+    python3 scripts/ir_map.py --voltages build/signoff/lacewing/ir/VDD.voltage.csv \
+        --die 2380 3332 --out runs/ir_map_vdd.png
+    python3 scripts/ir_map.py --voltages build/signoff/lacewing/ir/VSS.voltage.csv \
+        --ground --die 2380 3332 --out runs/ir_map_vss.png
 
 Peak workload
 -------------
@@ -49,15 +57,14 @@ The peak workload is the testbench's ``workload`` run, which the sign-off
 power check simulates on the final netlist. Both ADC channels carry noise,
 both tracking loops are closed, all bands run, the host starts a transform in
 every interval that has a free slot, and the band-0 stream is on. The power
-check annotated all 164,053 pins from that run, with ``adc_clk`` at 10 ns and
+check annotates every pin from that run, with ``adc_clk`` at 10 ns and
 ``spi_sck`` at 40 ns, at the typical corner (``typ_1p20V_25C``). Glitch power
 is left out because the activity comes from a run without cell delays.
 
-The power is the average over the whole run (2,294,724 ns and 122,395 nJ).
-That run also holds the reset and the first intervals before the transform is
-busy in every interval, so the busy stretch alone draws somewhat more. We
-scale by 1.25 as the specification asks, and have not measured the busy
-stretch on its own.
+The power is the average over the whole run. That run also holds the reset
+and the first intervals before the transform is busy in every interval, so
+the busy stretch alone draws somewhat more. We scale by 1.25 as the
+specification asks, and have not measured the busy stretch on its own.
 
 The groups are those of the power check: cells are its sequential and
 combinational groups, the clock tree its clock group, the SRAMs its macro
@@ -81,15 +88,29 @@ figure per cut times its cuts.
 Static IR drop
 --------------
 
-The IR check feeds each rail over its six pad pins on TopMetal2 with ideal
-supplies, and leaves out the pads' own current. Static drop scales with the
-current, so the figures at 1.25 times are the run's drop times 1.25. The
-sign-off limit is 1.6% at the workload's power, which is the specification's
-2% at 1.25 times.
+The IR check feeds each rail at its six bond pads, on TopMetal2, with ideal
+supplies. The current reaches the ring through the pad cells' pins and the
+straps, and the check leaves out the pads' own current. Static drop scales
+with the current, so the figures at 1.25 times are the run's drop times 1.25.
+The sign-off limit is 1.6% at the workload's power, which is the
+specification's 2% at 1.25 times.
 
 .. include:: power_integrity_tables.rst
    :start-after: .. drop-start
    :end-before: .. em-start
+
+The maps show the worst drop in each 10 um square at 1.25 times the power,
+from blue (none) to red (the rail's worst). The worst places lie in the
+gap between ``u_bank[0]`` and ``u_frame[0]``, at about (1,150, 1,155) um on
+both rails (3.53 mV on VDD and 3.70 mV on VSS at 1.25 times), and the east
+half of the middle band comes next. Blank areas are the macros, whose
+internal grids are not analysed.
+
+.. image:: ../runs/ir_map_vdd.png
+   :width: 240
+
+.. image:: ../runs/ir_map_vss.png
+   :width: 240
 
 Supply electromigration
 -----------------------
@@ -98,30 +119,62 @@ The script takes every segment of the IR check's current files, scales its
 current by 1.25 and divides it by 60% of the LEF limit of its width or of the
 cuts of its via array. A ratio below 1.000 passes. The method and its cases
 are in the own sign-off checks document, section "Supply current density".
-All 2,132,671 segments of both rails were judged, and the worst is 0.423, on
-a Metal1 piece inside a standard cell's supply pin.
+The tables give the worst ratio of each layer and via layer, of each
+structure (pad connections, ring, stripes, SRAM straps, stacks and rails, and
+the pins of cells, pads and SRAMs), and the ten worst places.
 
 .. include:: power_integrity_tables.rst
    :start-after: .. em-start
 
 The worst places are all inside cell pins on Metal1, where a narrow finger
-of the pin (0.16 um to 0.27 um) carries the cell's own current. The grid's
-own wires stay lower: rails at 0.299, stacks at 0.099 and every wider layer
-under 0.07 of the derated limit, apart from the pad cells' TopMetal1 pins
-(0.225).
+of the pin (0.16 um to 0.27 um) carries the cell's own current. The pad
+straps carry at most a few milliamperes each against a limit of hundreds, so
+their width comes from the pads' pins, not from the current.
+
+Clock trunk
+-----------
+
+The trunk is the net from the ``adc_clk`` pad's core pin to the three
+``sg13g2_buf_16`` of the first buffer level. It is routed with a rule of
+twice the default width and spacing, and the ECO writes its wiring again with
+that rule on every path, so that the router's tapers at the pad and buffer
+pins are gone. The current is the RMS current of the switched charge,
+
+    I_rms = 1.25 x 2 C V sqrt(2 / (3 t T))
+
+with the wire and pin capacitance C from the sign-off parasitics and
+Liberty, V = 1.32 V (the fast corner), an edge t of 0.07 ns, shorter than the
+fast corner's pad Liberty gives at this load, and T = 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - length, pad pin to the three buffers
+     - 18.7 um (Metal2 7.6, Metal3 2.2, Metal4 8.1, Metal5 0.8)
+   * - width against the default
+     - 2.00 times on every layer, pin access included
+   * - capacitance
+     - 6.2 fF of wire and 51.1 fF of buffer pins
+   * - RMS current at 1.25 times
+     - 0.185 mA
+   * - worst wire, current against the LEF limit
+     - 0.231 (Metal2 to Metal5, 0.4 um)
+   * - worst via, current against the LEF limit
+     - 0.462 (single cuts at the buffer pins), 77% of the derated limit
 
 What the analysis leaves out
 ----------------------------
 
-- The pad cells' own buses are seen only as their LEF pin shapes. The IR
-  check leaves the pads' own current out, so these buses and the straps carry
-  the core's current only.
+- The pad cells' own buses are seen only as their LEF pin shapes, and the
+  pads' own current is left out, so these buses and the straps carry the
+  core's current only.
 - The SRAMs' internal grids are not analysed. Each macro is a load at its
   Metal4 pins.
 - Power is at the typical corner, with typical-corner Liberty for cells,
-  pads and SRAMs. Leakage at 125 C, which is higher than the 0.11 mW of the
-  typical corner, is not included.
+  pads and SRAMs. Leakage at 125 C, which is higher than at the typical
+  corner, is not included.
 - The current of a via array is the sum of the magnitudes of its
   connections, which errs high where current circulates through the array.
-- Signal and clock nets are not part of this check. The clock trunk has its
-  own check.
+- Signal nets other than the clock trunk are not part of these checks.
