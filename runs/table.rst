@@ -89,3 +89,12 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 2
      - 0 (router); 1 Metal4 spacing at the widened trunk in sign-off's check
      - 0.782
+   * - ``signoff_final`` (clean clone, ``make signoff``, straps in pieces)
+     - a0c1e19
+     - sign-off, own checks
+     - sign-off +0.437
+     - 0.000
+     - sign-off +0.117 (flow +0.127)
+     - 2
+     - 2,287 on the pad straps (grid and one TM2.b); LVS clean
+     - 0.782
