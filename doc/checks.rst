@@ -369,6 +369,15 @@ netlists present at the time.
        cells, 2,132,671 segments
      - pass, 0.423 of the derated limit on a Metal1 cell pin, in 55 s (the
        earlier version ran past 15 minutes)
+   * - supply EM, 52% outline
+     - whole sign-off run of commit ``a0c1e19`` (``make signoff``), with the
+       supply pad straps, 2,031,173 segments
+     - pass, 0.386 of the derated limit on a Metal1 cell pin, pad
+       connections 0.028, in 77 s
+   * - clock trunk, 52% outline
+     - the same run's final DEF and typical parasitics
+     - pass, width ratio 2.000 on all 18.7 um, current ratio 0.462 (a
+       single-cut via at a buffer pin)
    * - clock trunk, good case
      - ``trunk_good.def`` with ``trunk.spef`` and ``trunk_cells.lib``
      - pass, width ratio 2.0, current ratio 0.483 (load of 48 fF)
