@@ -27,10 +27,10 @@ workload:
 Runs
 ----
 
-Every figure below comes from the layout of commit ``6e6ff00`` (the straps
-in pieces), built from a clean clone with ``make signoff``, and from that
-run's whole sign-off (``signoff run signoff/lacewing.toml -j 14 --record``),
-whose output is ``build/signoff/lacewing``. Power and IR come from its
+Every figure below comes from release 1.0 (commit ``80827e5``), built from a
+clean clone with ``make signoff``, and from that run's whole sign-off with the
+release bars (``signoff run signoff/lacewing.toml --release``), whose output
+is ``build/signoff/lacewing``. Power and IR come from its
 ``report.json``. The supply EM and clock trunk figures come from our scripts
 on that run's current files, parasitics and DEF, as ``make checks-layout``
 runs them::
@@ -102,7 +102,7 @@ specification's 2% at 1.25 times.
 The maps show the worst drop in each 10 um square at 1.25 times the power,
 from blue (none) to red (the rail's worst). The worst places lie in the
 gap between ``u_bank[0]`` and ``u_frame[0]``, at about (1,150, 1,155) um on
-both rails (3.53 mV on VDD and 3.70 mV on VSS at 1.25 times), and the east
+both rails (3.70 mV on VDD and 3.98 mV on VSS at 1.25 times), and the east
 half of the middle band comes next. Blank areas are the macros, whose
 internal grids are not analysed.
 
