@@ -10,10 +10,8 @@ sealed modules that run continuously for 15 years at junction temperatures up
 to 125 C, which is why every supply wire was sized against a derated current
 limit.
 
-These notes describe the layout of commit ``6e6ff00``, whose die is
-2,380 x 3,332 um, built from a clean clone with ``make signoff``. Its
-sign-off is recorded in ``runs/signoff_final.rst`` and the README gives its
-status.
+These notes describe release 1.0 (commit ``80827e5``), whose die is
+2,380 x 3,332 um, signed off from a clean build (``runs/release_1_0.rst``).
 
 Pinout
 ======

@@ -98,3 +98,12 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 2
      - 2,287 on the pad straps (grid and one TM2.b); LVS clean
      - 0.782
+   * - ``release_1_0`` (clean build, ``make signoff`` with the release bars)
+     - 80827e5
+     - sign-off, own checks
+     - sign-off +0.467
+     - 0.000
+     - sign-off +0.115
+     - 2
+     - 0 counted (main, back-end, density); LVS clean; SIGNOFF PASS
+     - 0.782
