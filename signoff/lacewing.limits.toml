@@ -110,3 +110,10 @@ max = 0
 figure = "latency_run_to_run_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# PEAK WORKLOAD
+# The power of the peak workload is that of the workload run's busy stretch,
+# from the first interval in which every unit is busy to the end of the run.
+[power]
+from_ns = "workload_busy_from_ns"
+to_ns = "workload_busy_to_ns"
