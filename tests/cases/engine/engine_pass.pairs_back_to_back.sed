@@ -1,0 +1,1 @@
+/assume(!(band_pair_valid & pair_before));/d

@@ -1,0 +1,1 @@
+1i `define SCAN_MODE_FREE

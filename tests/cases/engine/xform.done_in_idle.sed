@@ -1,0 +1,1 @@
+s/^                IDLE: begin$/                IDLE: begin\n                    done <= host_phase;/
