@@ -455,9 +455,8 @@ Not checked
   specification.
 - Whether a restart pass sets the frame count to 1 or adds 1 to it cannot be
   told apart. RESTART clears the count, and nothing counts until the restart
-  pass ends, so the count is always 0 at that point. The proof under Mutants
-  shows this for the schedule alone, given that every pass ends before the
-  next ``go``.
+  pass ends, so the count is always 0 at that point. The proofs under
+  Mutants show this in functional mode.
 - The frame-marker check rests on the macros keeping their words over a
   pulse of ``rst_n``, which the specification leaves undefined ("The memory
   contents are undefined after rst_n", under Resets). The design keeps them,
@@ -506,7 +505,7 @@ logic. The bars are 26 of 30 and 14 of 20.
      - ``xform_schedule.v``, ``active_restart`` stuck at 0, so the done of a
        restart pass adds 1 to the frame count instead of setting it to 1
      - The count is 0 whenever a restart pass ends, so both give 1.
-     - Proof below. No run can catch it.
+     - Proofs below, for functional mode. No run can catch it.
 
 Both bench checks were seen to fail on their mutant and to pass on the
 design, with the sign-off build of the mutants (``+signoff_mutant=N``) and
@@ -540,18 +539,18 @@ seeds 1 to 10. In a copy of the sign-off mutant build at that commit, the
 read back right before CORE_RESET) and on mutant 31 (STATUS 0x00000010), and
 passed without a mutant.
 
-Mutant 92 is equivalent in the chip but not in the schedule alone. The
-sign-off proof cuts the engine out, and with a free ``engine_done`` a second
-done of the same band after a restart pass raises the count to 2. In the
-chip, ``go`` comes only at offsets 0 and 8,192 of an interval, and a pass
-takes at most 7,500 cycles (6,182 measured), so each pass ends with one done
-before the next ``go``. ``tests/units/schedule/restart_proof.sh`` inserts a
-lemma into a copy of ``xform_schedule`` and proves it by k-induction
-(SymbiYosys, yices, depth 4). The engine is modelled as busy from ``go`` to
-its done, and two assumptions hold for it:
+Mutant 92 is equivalent in the chip in functional mode, but not in the
+schedule alone. The sign-off proof cuts the engine out, and with a free
+``engine_done`` a second done of the same band after a restart pass raises
+the count to 2. In the chip, ``go`` comes only at offsets 0 and 8,192 of an
+interval, and each pass ends with one done before the next ``go`` (see
+Assumptions of the restart proof). ``tests/units/schedule/restart_proof.sh``
+inserts a lemma into a copy of ``xform_schedule`` and proves it by
+k-induction (SymbiYosys, yices, depth 4). The engine is modelled as busy
+from ``go`` to its done, and two assumptions hold for it:
 
-- ``engine_done`` comes only while a pass runs.
-- ``go`` never comes while a pass runs.
+- ``engine_done`` comes only while a pass runs (assumption A).
+- ``go`` never comes while a pass runs (assumption B).
 
 The lemma says that a pending restart keeps the frame count at 0, that a
 ``go`` of a restart pass and a running restart pass see the count at 0, and
@@ -559,10 +558,125 @@ that a counted done with ``active_restart`` set finds the count at 0. There
 ``frames_next`` is 1 with or without ``active_restart``, and
 ``frames_next`` is read only under ``counted``, so the mutant changes no
 output. The proof passed (``DONE (PASS)``, successful proof by k-induction)
-at commit ``73bb538``. With either assumption removed the induction step
-fails and the script exits 1. The pass-length assumption itself is not
-proved. It rests on the specification's 7,500-cycle limit and the
-``transform_cycles`` figure of the runs.
+at commits ``73bb538`` and ``317000d``. With either assumption removed the
+induction step fails and the script exits 1.
+
+Assumptions of the restart proof
+--------------------------------
+
+Both assumptions are proved on the engine itself, in functional mode.
+``tests/units/engine/run.sh`` runs two SymbiYosys proofs (yices,
+k-induction) on the RTL, read through the slang front end.
+
+- ``engine_pass`` joins ``core_reset`` and the whole ``transform``
+  (schedule, sequencer and frame buffers) and adds the engine model of the
+  schedule proof. From a pad reset on, it asserts both assumptions with
+  ``scan_mode`` low and every other input free, except that the pairs of
+  one band never come in two cycles in a row.
+- ``pair_spacing`` takes the whole ``frontend`` with every input free from
+  a reset on and proves that rule for all four bands.
+
+The memories and the clock gate are replaced by blocks with free outputs
+(``tests/units/engine/stand_ins.v``), because no register that the
+properties depend on reads them. The kit's mux in the reset path keeps its
+function. After pruning, the model of
+``engine_pass`` holds only control registers: the schedule, the sequencer,
+the pair and fill registers of the frame buffers and the core reset.
+
+Assumption A follows from the sequencer alone. Its ``done`` rises only as
+it returns to idle, and it leaves idle only on ``go``, so the model is busy
+exactly while the sequencer is out of idle or raising ``done``.
+
+Assumption B needs a bound on the pass. A ``go`` comes only one cycle after
+offset 0 or 8,192, so every pass starts its window two cycles after the
+slot. The proof ties each state of the pass to the offset.
+
+- In the window each cycle either reads a point or is lost, to the host
+  phase (one cycle in 16) or to a pair of the band that waits for its
+  write. A pair costs at most one cycle, pairs come at most every other
+  cycle, and in functional mode a host core reset quiesces the memories for
+  at most four cycles before it resets the engine. The window therefore
+  ends by offset 2,360 after the slot.
+- The window drain, the 1,280 butterflies of three cycles each and the
+  stage drain take fixed times.
+- The averaging issues 7 bins in every 16 cycles, 512 in all, and its drain
+  takes 15 cycles.
+
+``done`` therefore comes by offset 7,416, and the engine is idle at least
+776 cycles before the next ``go`` can come. This holds for any pattern of
+pairs, host starts, holds, restarts and core resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Depth
+     - Result at commit ``317000d``
+   * - ``engine_pass``
+     - 30
+     - PASS, successful proof by k-induction, 18 s
+   * - ``pair_spacing``
+     - 32
+     - PASS, successful proof by k-induction, under 1 s
+   * - ``restart_proof.sh`` (schedule lemma)
+     - 4
+     - PASS, under 1 s
+
+``tests/units/engine/run.sh tests/cases/engine/*.sed`` applies each sed
+script to a copy of the file that its name gives, runs both proofs and exits
+0 only when every case makes a proof fail with a verdict. At commit
+``317000d`` all five did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Result
+   * - ``xform.done_in_idle``
+     - The sequencer raises ``done`` on every host phase while idle.
+     - ``engine_pass`` fails in the base case. The trace from reset shows
+       ``done`` at offset 16 with no pass running, against assumption A.
+   * - ``xform.slow_average``
+     - The averaging issues one bin in 16 cycles, so a pass takes about
+       13,000 cycles.
+     - ``engine_pass`` fails in the induction step, at the averaging count.
+   * - ``engine_pass.pairs_back_to_back``
+     - The rule on the pairs is dropped.
+     - ``engine_pass`` fails in the induction step, at the pair count of
+       the window.
+   * - ``engine_pass.scan_mode``
+     - ``scan_mode`` is left free, and the invariants of the core reset are
+       dropped.
+     - ``engine_pass`` fails in the induction step, at the stalls of the
+       window.
+   * - ``adc_capture.every_word_last``
+     - Every accepted word completes a sample.
+     - ``pair_spacing`` fails in the base case, with band-0 pairs in two
+       cycles in a row in a trace from reset.
+
+What the proofs leave open:
+
+- Scan mode. CORE_RESET resets nothing there and holds ``mem_quiesce``,
+  so a pair of the band in service is never written and its window stalls
+  for as long as the bit is set. A ``go`` can then come while the pass
+  runs, and assumption B does not hold. The equivalence of mutant 92 is
+  therefore shown for functional mode only. We did not look for a
+  difference at the pins in scan mode.
+- The ``slow_average`` case fails at the proof's own accounting and not at
+  assumption B, which that change breaks only at the next ``go``, more than
+  16,000 cycles after reset. Any change of the sequencer's timing, harmful
+  or not, makes the proof fail until the accounting in
+  ``engine_pass.sv`` is updated.
+- The proofs read the RTL. The netlists rest on the equivalence checks of
+  the flow and of sign-off, and no netlist has run these properties. The
+  bench cannot carry them, because sign-off's rules keep it at the pins.
+- The two proofs are joined by hand. ``engine_pass`` assumes on
+  ``band_pair_valid`` the rule that ``pair_spacing`` proves at the output
+  of the front end, which ``lacewing_core`` wires straight to the
+  transform.
+- Sign-off's mutant check still counts mutant 92 as a survivor, because its
+  own proof cuts the engine out.
 
 Gate-level scan run
 ===================
