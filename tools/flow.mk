@@ -27,7 +27,7 @@ equivalence-final: $(LACEWING_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LACEWING_BUILD)/6_final.v EQUIVALENCE_SUFFIX=_final
 
 .PHONY: equivalence-final synth floorplan place placed timing-placed congestion-placed check-placed check-floorplan picture equivalence flow-ci flow-times \
-	cts route eco timing-cts timing-route timing-eco FORCE
+	cts route eco trunk-vias timing-cts timing-route timing-eco FORCE
 
 # CONTENT STAMPS
 # Every stage is redone when the content of its inputs changes, not their
@@ -189,6 +189,7 @@ CTS_INPUTS := $(LACEWING_BUILD)/3_place.odb $(LACEWING_BUILD)/3_place.sdc flow/c
 	flow/cts_branches.tcl flow/cts_repair.tcl flow/cts_arrival.tcl $(LACEWING_SDC)
 ROUTE_INPUTS := $(LACEWING_BUILD)/4_cts.odb flow/config.mk flow/route_layers.tcl flow/route_decap.tcl \
 	$(LACEWING_SDC)
+TRUNK_VIA_INPUTS := $(LACEWING_BUILD)/5_route.odb flow/trunk_vias.tcl
 ECO_INPUTS := $(LACEWING_BUILD)/5_2_route.odb flow/config.mk flow/eco.tcl flow/extract.tcl flow/trunk_width.tcl tools/eco_repair.tcl \
 	$(LACEWING_SDC)
 
@@ -213,7 +214,7 @@ $(LACEWING_BUILD)/5_2_route.odb: $(LACEWING_BUILD)/5_route.md5
 
 # ECO
 # Last timing, slew and antenna repairs on the routed database, then fillers.
-# It writes 5_route.odb and 5_route.sdc, which the finishing steps read.
+# It writes 5_route.odb and 5_route.sdc, which the trunk via stage reads.
 eco: $(LACEWING_BUILD)/5_route.odb
 
 $(LACEWING_BUILD)/5_eco.md5: FORCE | $(LACEWING_BUILD)/5_2_route.odb
@@ -229,6 +230,20 @@ $(LACEWING_BUILD)/5_route.odb: $(LACEWING_BUILD)/5_eco.md5
 		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/eco.tcl \
 		> $(LACEWING_BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(LACEWING_BUILD)/logs/5_4_eco.log; exit 1)
 	grep -E '^(tns|wns|worst slack)|^ECO' $(LACEWING_BUILD)/logs/5_4_eco.log
+
+# CLOCK TRUNK VIAS
+# Metal-only ECO on the routed database: a second cut on every trunk via.
+# The finishing steps read 5_5_trunk.odb.
+trunk-vias: $(LACEWING_BUILD)/5_5_trunk.odb
+
+$(LACEWING_BUILD)/5_5_trunk.md5: FORCE | $(LACEWING_BUILD)/5_route.odb
+	@$(call stamp,$(TRUNK_VIA_INPUTS))
+
+$(LACEWING_BUILD)/5_5_trunk.odb: $(LACEWING_BUILD)/5_5_trunk.md5
+	LACEWING_BUILD=$(LACEWING_BUILD) TRUNK_ROUTED_DB=$(LACEWING_BUILD)/5_route.odb TRUNK_DB=$@ \
+		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/trunk_vias.tcl \
+		> $(LACEWING_BUILD)/logs/5_5_trunk.log 2>&1 || (tail -20 $(LACEWING_BUILD)/logs/5_5_trunk.log; exit 1)
+	grep -E '^(Trunk via|Clock trunk)' $(LACEWING_BUILD)/logs/5_5_trunk.log
 
 # TIMING REPORTS
 # Both modes at both corners, on estimated wires up to the tree and on
