@@ -3,7 +3,7 @@
 
 FINISH_BUILD := build/finish
 VIEWS_BUILD := build/views
-FINISH_ROUTED_DB ?= $(LACEWING_BUILD)/5_route.odb
+FINISH_ROUTED_DB ?= $(LACEWING_BUILD)/5_5_trunk.odb
 FINISH_THREADS := 4
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_ENV := PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(KIT_KLAYOUT)
@@ -155,8 +155,14 @@ check-views:
 		--def $(LACEWING_BUILD)/6_final.def --signoff $(VIEWS_SIGNOFF) --context-dir $(VIEWS_CHECK) \
 		| tee $(VIEWS_CHECK)/check_views.log
 
-# PICTURE OF THE FINAL CHIP
-picture-final: $(LACEWING_BUILD)/final.png
+# PICTURES OF THE FINAL CHIP
+# The routed chip, and its floorplan with the macros and pads named.
+picture-final: $(LACEWING_BUILD)/final.png $(LACEWING_BUILD)/floorplan.png
+
+$(LACEWING_BUILD)/floorplan.png: $(LACEWING_BUILD)/6_final.def flow/finish/floorplan.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ \
+		openroad -gui -no_init -exit flow/finish/floorplan.tcl > $(FINISH_BUILD)/floorplan.log 2>&1
+	test -s $@
 
 $(LACEWING_BUILD)/final.png: $(LACEWING_BUILD)/6_final.def flow/finish/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ \

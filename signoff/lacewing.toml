@@ -128,3 +128,12 @@ reason = "read word held steady from the acknowledge toggle until the next reque
 hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched by the layout flow; in functional mode the muxes pass the stream"
+
+# METAL-ONLY ECO
+# The trunk via stage starts from the ECO's routed database. Wires and vias on
+# Metal1 to Metal5 may change, the contacts and the top metals of the grid may not.
+[frozen]
+start = "build/lacewing/5_route.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a second cut on every via of the adc_clk trunk, drawn on the routed database"
