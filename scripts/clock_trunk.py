@@ -10,6 +10,7 @@ import sys
 POWER_SCALE = 1.25
 LIMIT_SHARE = 0.60
 MIN_WIDTH_RATIO = 2.0
+MIN_CUTS = 2
 
 
 def fail(message):
@@ -152,7 +153,7 @@ def routed_pieces(words, dbu, known_vias):
             index = words.index(")", index) + 1
             continue
         elif word == "RECT" and layer:
-            index = words.index(")", words.index(")", index) + 1) + 1
+            index = words.index(")", index) + 1
             continue
         elif layer and after_point and word not in ("+", "MASK", "VIRTUAL", "RECT", "NEW"):
             if word not in known_vias:
@@ -311,11 +312,18 @@ def main():
         else:
             print(f"{layer:10s} {total:9.1f} um, width {low:.2f} times the default, current {high:.3f} of the limit")
 
+    fewest_cuts = min((low for layer, (low, high, total) in by_layer.items() if kinds.get(layer) == "CUT"),
+                      default=None)
+    if fewest_cuts is None:
+        fail(f"net {net} has no via to judge")
     print(f"FIGURE clock_trunk_width_ratio {width_ratio:.3f}")
+    print(f"FIGURE clock_trunk_min_cuts {fewest_cuts}")
     print(f"FIGURE clock_trunk_rms_ratio {current_ratio:.4f}")
     problems = []
     if width_ratio < MIN_WIDTH_RATIO:
         problems.append(f"a wire is {width_ratio:.2f} times the default width, want {MIN_WIDTH_RATIO}")
+    if fewest_cuts < MIN_CUTS:
+        problems.append(f"a via has {fewest_cuts} cut, want at least {MIN_CUTS}")
     if current_ratio >= LIMIT_SHARE:
         problems.append(f"current reaches {current_ratio:.3f} of the limit, want below {LIMIT_SHARE}")
     if problems:

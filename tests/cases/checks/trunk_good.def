@@ -16,9 +16,9 @@ COMPONENTS 3 ;
 END COMPONENTS
 NETS 1 ;
     - clk_core ( u_pad_adc_clk p2c ) ( clkbuf_0 A ) ( clkbuf_1 A ) + USE CLOCK
-      + ROUTED Metal2 ( 180000 100000 ) ( 250000 * ) Via1_XX
+      + ROUTED Metal2 ( 180000 100000 ) ( 250000 * ) Via1_DC1L
       NEW Metal1 ( 250000 100000 ) ( 252000 * )
-      NEW Metal2 ( 250000 100000 ) ( * 200000 ) Via1_XX
+      NEW Metal2 ( 250000 100000 ) ( * 200000 ) Via1_DC1L
       + NONDEFAULTRULE clock_double ;
 END NETS
 END DESIGN
