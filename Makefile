@@ -9,7 +9,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/lacewing.toml
 
 .PHONY: all test bench early checks-layout own-checks signoff clean-build
-.PHONY: pinout
+.PHONY: pinout eco-reference eco-compare
 
 all: place
 
@@ -57,12 +57,33 @@ own-checks:
 	$(MAKE) checks-layout || status=1; \
 	$(MAKE) check-views || status=1; \
 	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def || status=1; \
+	$(MAKE) eco-compare || status=1; \
 	exit $$status
 
 # PINOUT
 # The DEF is read as it stands and is no prerequisite, so that a pinout never starts a layout run.
 pinout:
 	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def --out doc/pinout.rst
+
+# METAL-ONLY ECO AGAINST RELEASE 1.0
+# Release 1.0 is built again from its commit in a work tree under build/, and
+# the layout with the trunk vias is compared with it: the same placement and
+# masters, and no XOR difference off the metal and via layers.
+RELEASE_1_0 := 80827e5
+REFERENCE := build/reference_1_0
+
+eco-reference: $(REFERENCE)/build/lacewing/6_final.gds
+
+$(REFERENCE)/build/lacewing/6_final.gds:
+	rm -rf $(REFERENCE)
+	git worktree prune
+	git worktree add --detach $(REFERENCE) $(RELEASE_1_0)
+	$(MAKE) -C $(REFERENCE) eco finish > $(REFERENCE).log 2>&1 || (tail -20 $(REFERENCE).log; exit 1)
+
+eco-compare: $(REFERENCE)/build/lacewing/6_final.gds
+	python3 scripts/eco_compare.py --ref-gds $(REFERENCE)/build/lacewing/6_final.gds \
+		--gds $(LACEWING_BUILD)/6_final.gds --ref-def $(REFERENCE)/build/lacewing/6_final.def \
+		--def $(LACEWING_BUILD)/6_final.def --threads 8
 
 # FULL SIGN-OFF
 # Every stage from the sources to the GDS, the sign-off command and our own checks.
