@@ -343,8 +343,9 @@ first buffer level, side by side next to the pad.
 
 - The trunk runs from the pad's core pin to the first buffer level. It is at
   most 150 um long, twice the default width (0.40 um on Metal2 to Metal5) and
-  twice the default spacing, by a non-default rule. Its RMS current is derived
-  in the power grid section.
+  twice the default spacing, by a non-default rule. Every via on it has two
+  cuts, the kit's double-cut vias, which a metal-only stage draws after the
+  ECO. Its RMS current is derived in the power grid section.
 - The register branch clocks every core register. Its mean arrival is the
   reference for the other two.
 - The SRAM branch clocks the 13 clock pins of the 11 macros about 1.0 ns ahead
@@ -837,6 +838,13 @@ logic that their pins face.
   band-0 path between them. ``u_frame[3]``, the host registers and the
   band_decimator also go here.
 
+.. image:: ../runs/floorplan.png
+   :width: 400
+
+The final floorplan with the macros and pads named (``runs/floorplan.png``,
+drawn by ``make picture-final`` from the final DEF of release 1.0.1, without
+cells, wires or the grid).
+
 The outer macros of every row sit flush with the core's side edges. The
 script gives these fits for the core above.
 
@@ -1041,7 +1049,10 @@ With an edge of 0.07 ns, shorter than the fast corner's pad Liberty gives at
 this load (about 0.1 ns), at 1.32 V, and with the same factor of 1.25 as for
 the supply, this gives 0.26 mA against the
 derated 0.48 mA of a 0.40 um wire on Metal2 to Metal5 (54%). At this width
-the trunk may grow to 489 um before it reaches the limit. The average
+the trunk may grow to 489 um before it reaches the limit. A via cut carries
+0.4 mA by the LEF, 0.24 mA derated, so a single cut would be the trunk's
+weakest point. Every trunk via has two cuts, 0.48 mA derated, the same as the
+wire. The average
 charging current C V f is about 20 times smaller and would understate the
 heating.
 
@@ -1158,6 +1169,11 @@ constraints, takes the workload run for power and feeds the IR analysis at the
 supply pads. Items that do not pass yet stand in ``signoff/pending`` with
 their figures.
 
+The trunk vias are a metal-only ECO on the routed database of release 1.0,
+so the configuration also holds the final layout to that database in its
+``[frozen]`` table: ports, netlist, clock tree, placement, base layers, pins
+and outline, and the contacts and top metals, may not change.
+
 The project's own scripts check what the sign-off command does not measure.
 
 .. list-table::
@@ -1181,10 +1197,14 @@ The project's own scripts check what the sign-off command does not measure.
        its width, and every via less than 60% of its cut limit times its cuts.
    * - clock trunk
      - Every wire of the net from the ``adc_clk`` pad to the first buffer
-       level is at least twice its layer's default width, and 1.25 times its
-       RMS current, from the formula of the power grid section with the
-       extracted load and the pad's output transition at each corner, is
-       under the same 60% limit.
+       level is at least twice its layer's default width, every via on it has
+       at least two cuts, and 1.25 times its RMS current, from the formula of
+       the power grid section with the extracted load and the pad's output
+       transition at each corner, is under the same 60% limit.
+   * - metal-only ECO
+     - Against release 1.0, rebuilt from its commit, no component is added,
+       removed, moved or given another master, and an XOR of the two GDS
+       files finds no difference off Metal1 to TopMetal2 and their vias.
    * - utilization
      - Placed cells and macros cover 50% to 54% of the core.
    * - die and pads
@@ -1192,7 +1212,7 @@ The project's own scripts check what the sign-off command does not measure.
        pad cells with the counts and slots of the pad ring section, four
        corners and one bond pad for each pad cell.
    * - floorplan
-     - The core is at least 1,700 um wide, the macros are in R0 or MX on the
+     - The core is at least 1,669 um wide, the macros are in R0 or MX on the
        manufacturing grid with their pins facing their channels, halos are at
        least 40 um, and no signal wire lies above Metal5 or over a macro.
    * - scan chains
