@@ -3,7 +3,8 @@ Own sign-off checks
 
 The sign-off command does not measure four of the chip's targets: current
 density in the supply grid, the clock trunk, the scan chains and unknown
-control outputs after reset. We cover them with the scripts below. Each one
+control outputs after reset. A fifth script holds the metal-only ECO of
+release 1.0.1 to release 1.0. We cover them with the scripts below. Each one
 exits non-zero with a line that starts with its name and ``FAIL`` when a target
 is missed, and also when an input is missing, cannot be parsed or holds
 nothing to judge. Each was seen to pass on a good input and to fail on a bad
@@ -20,9 +21,15 @@ one from ``tests/cases/checks``.
        times the workload's power
      - ``supply_em_derated_ratio``
    * - ``scripts/clock_trunk.py``
-     - ``adc_clk`` trunk at least twice the default width, current below
-       60% of the same limit
-     - ``clock_trunk_width_ratio``, ``clock_trunk_rms_ratio``
+     - ``adc_clk`` trunk at least twice the default width, two cuts in every
+       via, current below 60% of the same limit
+     - ``clock_trunk_width_ratio``, ``clock_trunk_min_cuts``,
+       ``clock_trunk_rms_ratio``
+   * - ``scripts/eco_compare.py``
+     - against release 1.0, no component changed and no XOR difference off
+       the metal and via layers
+     - ``eco_changed_instances``, ``eco_changed_shapes_base``,
+       ``eco_changed_shapes_metal``
    * - ``tests/scan/run_scan.py`` with ``scan_shift_tb.sv``
      - every chain shifts a flush pattern in exactly its length
      - ``scan_failed_chains``
@@ -172,7 +179,8 @@ corner), t = 0.07 ns (shorter than the pad gives at this load, so the current
 errs high) and T = 10 ns. The whole current is taken in every wire and via of the trunk,
 which is exact next to the pad and pessimistic further out. The ratio of each
 wire is I over the limit times its width, and of each via I over the limit
-times its cuts.
+times its cuts. Every via must have at least two cuts, counted from the
+via's definition in the DEF or the technology LEF.
 
 We hold this current to the DC limit, as the specification asks, although a
 clock wire carries a current of both signs with no average. The LEF gives no
@@ -180,6 +188,42 @@ RMS or peak limit for these layers, and Joule heating follows the RMS
 current, so the DC limit at the same derating is the only bound that the kit
 offers, and it errs on the safe side because a conductor tolerates more
 alternating than direct current.
+
+Until commit ``127ae79`` the script skipped the statement after a ``RECT``
+patch, so the 46.7 um Metal5 run of the trunk was missing from its lengths:
+it reported 18.7 um for 65.4 um. The run has the net's rule, so the width and
+current ratios of release 1.0 were right. The good case now holds a Metal1
+patch before a 100 um Metal2 wire, which the old parser gave to Metal1
+(102 um of Metal1 and 70 um of Metal2, against 2 um and 170 um now).
+
+ECO against release 1.0
+-----------------------
+
+``make eco-compare`` checks the trunk via ECO of release 1.0.1, which may
+only change metal. It builds release 1.0 from commit ``80827e5`` in a git
+work tree under ``build/reference_1_0`` (``make eco finish`` there, once),
+and ``scripts/eco_compare.py`` then compares the two layouts. Every component
+of the two final DEFs must keep its master, status, place and orientation,
+and none may be added or removed. KLayout's ``strmxor`` takes the XOR of the
+two GDS files in 400 um tiles, merged across the tiles. Every layer whose GDS
+number the platform's layer map does not give to Metal1 to TopMetal2 or their
+vias must show no difference. The script prints the changed polygons of each
+metal and via layer, fill included.
+
+The generated cases come from ``tests/cases/eco/make_cases.py``::
+
+    $PYTHON_EXE tests/cases/eco/make_cases.py build/eco_cases
+    C=build/eco_cases
+    python3 scripts/eco_compare.py --ref-gds $C/reference.gds --gds $C/good.gds \
+        --ref-def $C/reference.def --def $C/good.def
+    python3 scripts/eco_compare.py --ref-gds $C/reference.gds --gds $C/base.gds \
+        --ref-def $C/reference.def --def $C/good.def
+    python3 scripts/eco_compare.py --ref-gds $C/reference.gds --gds $C/good.gds \
+        --ref-def $C/reference.def --def $C/moved.def
+
+The first passes with two changed shapes (Metal2, Via1). The second fails on
+one Activ shape (``layer 1/0 ... differs in 1 shapes``), and the third on one
+moved component.
 
 Floorplan rules
 ---------------
@@ -380,10 +424,29 @@ netlists present at the time.
        single-cut via at a buffer pin)
    * - clock trunk, good case
      - ``trunk_good.def`` with ``trunk.spef`` and ``trunk_cells.lib``
-     - pass, width ratio 2.0, current ratio 0.483 (load of 48 fF)
+     - pass, width ratio 2.0, two cuts, current ratio 0.483 (load of 48 fF)
    * - clock trunk, default width
      - ``trunk_default_width.def``
      - fail, width ratio 1.0 and current ratio 0.966
+   * - clock trunk, single cuts
+     - ``trunk_single_cut.def``
+     - fail, a via has 1 cut
+   * - clock trunk, release 1.0
+     - final DEF of commit ``80827e5`` rebuilt, with its views' nominal
+       parasitics
+     - fail, single cuts, current ratio 0.462 on the vias (0.231 on wires)
+   * - clock trunk, trunk via stage
+     - final DEF of commit ``1ebd057``, same parasitics
+     - pass, width ratio 2.000 on 65.4 um, two cuts in all 10 vias,
+       current ratio 0.231
+   * - ECO compare, generated cases
+     - ``tests/cases/eco/make_cases.py``
+     - pass on ``good``, fail on ``base`` and ``moved``
+   * - ECO compare, trunk via stage
+     - final layout of commit ``1ebd057`` against commit ``80827e5``
+     - pass, 0 components changed, 0 shapes off the metal stack, 676
+       metal and via polygons changed (the trunk's vias and landings, and
+       fill within 200 um of them)
 
 Not yet run
 -----------

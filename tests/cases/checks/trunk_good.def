@@ -18,6 +18,7 @@ NETS 1 ;
     - clk_core ( u_pad_adc_clk p2c ) ( clkbuf_0 A ) ( clkbuf_1 A ) + USE CLOCK
       + ROUTED Metal2 ( 180000 100000 ) ( 250000 * ) Via1_DC1L
       NEW Metal1 ( 250000 100000 ) ( 252000 * )
+      NEW Metal1 ( 252000 100000 ) RECT ( -100 -100 100 100 )
       NEW Metal2 ( 250000 100000 ) ( * 200000 ) Via1_DC1L
       + NONDEFAULTRULE clock_double ;
 END NETS
