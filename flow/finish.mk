@@ -88,8 +88,9 @@ drc: $(LACEWING_BUILD)/6_final.gds
 # corner, each model in a session of its own, from the final database. The
 # parasitics come from OpenROAD on the final DEF, as sign-off extracts them,
 # because the router's own extraction puts 1.62 pF on every bond pad net and
-# about 2% more on the rest. Each mode's constraints are written as one file
-# with the files that it sources.
+# about 2% more on the rest. Each model's IOVDD voltage is taken from the pad
+# library of its corner. Each mode's constraints are written as one file with
+# the files that it sources.
 views: $(LACEWING_BUILD)/6_final.gds $(LACEWING_BUILD)/6_final.def
 	rm -rf $(VIEWS_BUILD) $(FINISH_BUILD)/views
 	mkdir -p $(VIEWS_BUILD) $(FINISH_BUILD)/views/constraints
@@ -100,21 +101,22 @@ views: $(LACEWING_BUILD)/6_final.gds $(LACEWING_BUILD)/6_final.def
 	done
 	cp constraints/*.sdc $(FINISH_BUILD)/views/constraints/
 	sed -i '/^set_driving_cell/d' $(FINISH_BUILD)/views/constraints/board.sdc
-	VIEWS_STEP=common VIEWS_DB=$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
+	VIEWS_STEP=common VIEWS_DB=$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
 		$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) flow/views.tcl \
 		> $(FINISH_BUILD)/views/common.log 2>&1 || (tail -20 $(FINISH_BUILD)/views/common.log; exit 1)
-	VIEWS_STEP=parasitics VIEWS_DEF=$(LACEWING_BUILD)/6_final.def VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
+	VIEWS_STEP=parasitics VIEWS_DEF=$(LACEWING_BUILD)/6_final.def VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
 		openroad -exit -no_init -threads $(FINISH_THREADS) flow/views.tcl \
 		> $(FINISH_BUILD)/views/parasitics.log 2>&1 || (tail -20 $(FINISH_BUILD)/views/parasitics.log; exit 1)
 	$(call scale_spef,max,1.12)
 	$(call scale_spef,min,0.88)
 	for corner in slow:max typ:nom fast:min; do \
 		(cd $(FINISH_BUILD)/views && VIEWS_STEP=liberty VIEWS_CORNER=$${corner%:*} \
-			VIEWS_DB=$(CURDIR)/$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
-			VIEWS_SPEF=$(CURDIR)/$(VIEWS_BUILD)/lacewing_$${corner#*:}.spef VIEWS_SDC=constraints/func.sdc \
+			VIEWS_DB=$(abspath $(LACEWING_BUILD))/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
+			VIEWS_SPEF=$(abspath $(VIEWS_BUILD))/lacewing_$${corner#*:}.spef VIEWS_SDC=constraints/func.sdc \
 			$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) $(CURDIR)/flow/views.tcl \
 			> liberty_$${corner%:*}.log 2>&1) || { tail -20 $(FINISH_BUILD)/views/liberty_$${corner%:*}.log; exit 1; }; \
 	done
+	grep -h '^IOVDD voltage_map' $(FINISH_BUILD)/views/liberty_*.log
 	ls -l $(VIEWS_BUILD)
 
 # Sign-off makes its maximum and minimum RC from its one extraction by scaling
@@ -127,7 +129,8 @@ endef
 # VIEW CHECKS
 # The views against the final DEF, and against a sign-off run that read the same
 # DEF: each mode's constraints on the netlist view, the abstract's pins, both
-# netlists' instances and ports, the parasitics, and each corner's timing model
+# netlists' instances and ports, each timing model's supply voltages against the
+# kit's libraries of its corner, the parasitics, and each corner's timing model
 # placed in its board with the func port constraints.
 VIEWS_SIGNOFF ?= build/signoff/lacewing
 VIEWS_CHECK := $(FINISH_BUILD)/views_check
@@ -153,7 +156,7 @@ check-views:
 	done | tee $(VIEWS_CHECK)/sdc.log; ! grep -q '^FAIL' $(VIEWS_CHECK)/sdc.log
 	set -o pipefail; python3 flow/finish/check_views.py --views $(VIEWS_BUILD) \
 		--def $(LACEWING_BUILD)/6_final.def --signoff $(VIEWS_SIGNOFF) --context-dir $(VIEWS_CHECK) \
-		| tee $(VIEWS_CHECK)/check_views.log
+		--pdk-root $(PDK_ROOT) | tee $(VIEWS_CHECK)/check_views.log
 
 # PICTURES OF THE FINAL CHIP
 # The routed chip, and its floorplan with the macros and pads named.

@@ -63,4 +63,25 @@ if {$step eq "liberty"} {
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name lacewing_$corner $views/lacewing_$corner.lib
+
+    # I/O SUPPLY OF THE MODEL
+    # The model writer gives every supply the core voltage and takes no
+    # set_voltage, so IOVDD is rewritten with the pad library's own value.
+    set channel [open $platform/lib/$pads.lib]
+    set found [regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} [read $channel] -> io_voltage]
+    close $channel
+    if {!$found} {
+        error "$pads.lib has no voltage_map for iovdd"
+    }
+    set channel [open $views/lacewing_$corner.lib]
+    set model [read $channel]
+    close $channel
+    set pattern {^(\s*voltage_map\("IOVDD", )[0-9.]+(\);)}
+    if {[regsub -line $pattern $model "\\1[format %.2f $io_voltage]\\2" model] != 1} {
+        error "lacewing_$corner.lib has no single IOVDD voltage_map"
+    }
+    set channel [open $views/lacewing_$corner.lib w]
+    puts -nonewline $channel $model
+    close $channel
+    puts "IOVDD voltage_map of lacewing_$corner.lib set to [format %.2f $io_voltage] V from $pads.lib"
 }

@@ -3,6 +3,7 @@
 import argparse
 import fnmatch
 import hashlib
+import os
 import re
 import sys
 from collections import defaultdict
@@ -11,6 +12,7 @@ from pathlib import Path
 PHYSICAL_ONLY = ["bondpad_70x70", "sg13g2_Corner", "sg13g2_Filler*", "sg13g2_fill_*"]
 SUPPLY_NETS = {"VDD", "VSS", "IOVDD", "IOVSS"}
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+PAD_CORNERS = {"slow": "slow_1p08V_3p0V_125C", "typ": "typ_1p2V_3p3V_25C", "fast": "fast_1p32V_3p6V_m40C"}
 
 # rst_n and irq are bounded by max-delay exceptions, which the timing model cannot hold.
 # scan_en and scan_mode are held at 0 in func.
@@ -19,6 +21,7 @@ UNCOMPARED_PORTS = {"rst_n", "irq", "scan_en", "scan_mode", "adc_clk", "spi_sck"
 PIN_TOLERANCE_UM = 0.001
 SLACK_TOLERANCE_NS = 0.1
 CAP_TOLERANCE = 0.01
+VOLTAGE_TOLERANCE = 0.005
 
 
 class Failures:
@@ -264,6 +267,55 @@ def check_parasitics(failures, view_path, signoff_path):
                    f" and {total_signoff:.3f} pF)")
 
 
+# SUPPLY VOLTAGES
+def read_kit_voltage(path, pattern):
+    values = re.findall(pattern, Path(path).read_text())
+    if len(set(values)) != 1:
+        raise ValueError(f"{path}: {len(values)} matches of {pattern}")
+    return float(values[0])
+
+
+def read_voltage_map(path):
+    supplies = {}
+    unread = []
+    for line in open(path):
+        if "voltage_map" not in line:
+            continue
+        entry = re.fullmatch(r'\s*voltage_map\s*\(\s*"?(\w+)"?\s*,\s*(-?[0-9.]+)\s*\)\s*;\s*', line)
+        if entry and entry.group(1) not in supplies:
+            supplies[entry.group(1)] = float(entry.group(2))
+        else:
+            unread.append(line.strip())
+    return supplies, unread
+
+
+def check_supplies(failures, corner, model_path, pdk_root):
+    label = f"{corner} Liberty {Path(model_path).name}"
+    kit = Path(pdk_root or "") / "ihp-sg13g2" / "libs.ref"
+    cells = kit / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{CORNERS[corner]}.lib"
+    pads = kit / "sg13g2_io" / "lib" / f"sg13g2_io_{PAD_CORNERS[corner]}.lib"
+    pad_supply = r"voltage_map\s*\(\s*{}\s*,\s*([0-9.]+)\s*\)"
+    try:
+        expected = {
+            "VDD": read_kit_voltage(cells, r"\bnom_voltage\s*:\s*([0-9.]+)\s*;"),
+            "VSS": read_kit_voltage(pads, pad_supply.format("vss")),
+            "IOVDD": read_kit_voltage(pads, pad_supply.format("iovdd")),
+            "IOVSS": read_kit_voltage(pads, pad_supply.format("iovss")),
+        }
+        found, unread = read_voltage_map(model_path)
+    except (OSError, ValueError) as error:
+        failures.check(False, f"{label}: supply voltages not read ({error})")
+        return
+    faults = [f"{name} is {found[name]:.2f} V, the kit's {value:.2f} V" if name in found else f"no {name}"
+              for name, value in expected.items()
+              if name not in found or abs(found[name] - value) > VOLTAGE_TOLERANCE]
+    faults += [f"unknown supply {name}" for name in sorted(set(found) - set(expected))]
+    faults += [f"unread line {line}" for line in unread]
+    text = ", ".join(f"{name} {found[name]:.2f} V" for name in expected if name in found)
+    failures.check(not faults, f"{label}: voltage_map {text} against {cells.name} and {pads.name}"
+                   + (f" ({'; '.join(faults)})" if faults else ""))
+
+
 # PORT TIMING
 def read_signoff_slacks(path):
     slacks = {}
@@ -345,23 +397,40 @@ def write_context(netlist, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", required=True)
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--views")
+    parser.add_argument("--def", dest="def_path")
     parser.add_argument("--signoff", help="sign-off output folder of a run on the same DEF")
     parser.add_argument("--context-dir", help="folder with the board netlist and the port slacks")
     parser.add_argument("--write-context", action="store_true")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT"))
+    parser.add_argument("--model", action="append", default=[], metavar="CORNER=FILE",
+                        help="check only the supply voltages of these timing models")
     args = parser.parse_args()
+
+    failures = Failures()
+    if args.model:
+        for entry in args.model:
+            corner, _, path = entry.partition("=")
+            if corner not in CORNERS or not path:
+                parser.error(f"--model {entry}: expected one of {sorted(CORNERS)}=FILE")
+            check_supplies(failures, corner, path, args.pdk_root)
+        print(f"{failures.count} checks failed")
+        return 1 if failures.count else 0
+
+    if not args.views or not args.def_path:
+        parser.error("--views and --def are required")
     views = Path(args.views)
 
     if args.write_context:
         write_context(views / "lacewing.v", Path(args.context_dir) / "board.v")
         return 0
 
-    failures = Failures()
     def_data = read_def(args.def_path)
     check_pins(failures, views / "lacewing.lef", def_data)
     check_netlist(failures, views / "lacewing.v", def_data, with_supplies=False)
     check_netlist(failures, views / "lacewing.pg.v", def_data, with_supplies=True)
+    for corner in CORNERS:
+        check_supplies(failures, corner, views / f"lacewing_{corner}.lib", args.pdk_root)
 
     signoff = Path(args.signoff)
     same = (hashlib.md5(Path(args.def_path).read_bytes()).hexdigest()
