@@ -350,6 +350,57 @@ These runs used the script of commit ``03b817b``.
      - ``build/next/placed.def``, a placed DEF at 2,380 x 3,332 um, read only
      - pass, smallest bond pad pitch 89.0 um on the east edge
 
+Hand-off views
+--------------
+
+``make check-views`` holds the hand-off views to the final DEF, to a sign-off
+run on the same DEF and to the kit, by the rules in the integration notes,
+section Hand-off views. Its supply check also runs alone, on timing models
+given as ``--model CORNER=FILE``. VDD is read from the ``nom_voltage`` of the
+kit's core cell library of the corner, and VSS, IOVDD and IOVSS from the
+``voltage_map`` of the kit's pad library of the corner, both under
+``$PDK_ROOT/ihp-sg13g2/libs.ref``. A kit library that cannot be read fails
+the check.
+
+The cases in ``tests/cases/views`` are a minimal slow model in the form that
+the router writes, and a copy of it whose IOVDD reads the core voltage, as
+the models of release 1.0 did. From the repository's root the good case
+passes, and the bad case gives::
+
+    $ python3 flow/finish/check_views.py --model slow=tests/cases/views/supplies_iovdd_core.lib
+    FAIL slow Liberty supplies_iovdd_core.lib: voltage_map VDD 1.08 V, VSS 0.00 V, IOVDD 1.08 V, IOVSS 0.00 V against sg13g2_stdcell_slow_1p08V_125C.lib and sg13g2_io_slow_1p08V_3p0V_125C.lib (IOVDD is 1.08 V, the kit's 3.00 V)
+    1 checks failed
+    $ echo $?
+    1
+
+These runs used the script of commit ``d1d62c2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Outcome
+   * - good case
+     - ``--model slow=tests/cases/views/supplies_good.lib``
+     - pass
+   * - IOVDD at the core voltage
+     - ``--model slow=tests/cases/views/supplies_iovdd_core.lib``
+     - fail, IOVDD 1.08 V against the kit's 3.00 V, exit 1
+   * - good case at the wrong corner
+     - ``--model typ=tests/cases/views/supplies_good.lib``
+     - fail, VDD 1.08 V against 1.20 V and IOVDD 3.00 V against 3.30 V,
+       exit 1
+   * - no kit
+     - the good case with ``PDK_ROOT`` empty
+     - fail, the kit's core cell library not found, exit 1
+   * - models of release 1.0
+     - the three models of the release build, written before the IOVDD step
+     - fail at every corner, IOVDD 1.08 V, 1.20 V and 1.32 V, exit 1
+   * - ``make check-views``
+     - the views of the release 1.0 layout with the IOVDD step
+     - pass, figures in the integration notes
+
 Results
 -------
 

@@ -240,8 +240,9 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views/`` from the final database
 (``build/lacewing/6_final.odb``) and its DEF, and runs the flow first when
-they are missing or older than their sources. ``make check-views`` checks them. Another output folder is
-chosen on the command line, for example
+they are missing or older than their sources. ``make check-views`` checks
+them. Another output folder, relative or absolute, is chosen on the command
+line, for example
 ``make views VIEWS_BUILD=build/views_v FINISH_BUILD=build/finish_v``.
 
 .. list-table::
@@ -276,7 +277,10 @@ chosen on the command line, for example
      - the router's timing model of func mode, one session per corner with
        only that corner's libraries, reading the max, nom and min
        parasitics. The board drivers are left out of the constraints, so
-       that the driver does not count into every arc.
+       that the driver does not count into every arc. The writer gives
+       every supply the core voltage and ignores ``set_voltage``, so the
+       same session then sets the IOVDD ``voltage_map`` to that of the
+       corner's pad library.
    * - constraints
      - ``lacewing_func.sdc``, ``lacewing_shift.sdc``
      - each mode's file with the host and board files that it sources
@@ -294,18 +298,32 @@ Using the timing models
 -----------------------
 
 - The models' setup and hold values hold the 5% on-chip variation, but their
-  delay arcs (clock to output, ``adc_clk`` to ``out_clk``) do not. Apply the
-  derate to the model's instance, as in ``set_timing_derate -early
-  -cell_delay 0.95`` and ``-late -cell_delay 1.05``. Without it the outputs
-  come out up to 0.65 ns optimistic at the slow corner, in setup and in hold.
+  delay arcs (clock to output, ``adc_clk`` to ``out_clk`` and the clock tree
+  paths) do not. Apply the derate to the model's instance, as in
+  ``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay
+  1.05``. Without it the outputs come out up to 0.65 ns optimistic at the
+  slow corner, in setup and in hold.
 - ``out_clk`` is a clock output of the model, with an arc from ``adc_clk``,
   so the stream can be constrained against it as in ``lacewing_func.sdc``.
 - The models cover func mode only. The bounded delays of ``rst_n`` and
   ``irq`` are exceptions, which the models leave out, so those two ports are
   not timed by them.
-- The ``voltage_map`` of IOVDD in each model reads the core voltage of its
-  corner. The pad drivers were timed at the IOVDD of the pad libraries
-  (3.0 V, 3.3 V and 3.6 V).
+- Each model's ``voltage_map`` gives VDD the core voltage of its corner and
+  IOVDD the I/O supply at which the pad libraries of that corner were
+  characterized (3.0 V slow, 3.3 V typical, 3.6 V fast).
+
+The derate is left to the integrator because the router's model writer does
+not put it into the arcs. We wrote the slow model twice on the release 1.0
+database, once with the func constraints and once with their four
+``set_timing_derate`` lines removed, and compared every table of the two
+files. The derate changed all 75 setup and hold tables (the first entry of the
+rising setup of ``adc_data[0]`` went from 1.657 ns to 2.000 ns) and none of
+the 180 delay and transition tables, late or early. At the smallest slew and
+load ``out_data[0]`` rises 7.467 ns (early) and 7.506 ns (late) after
+``adc_clk`` in both files. The derate given with ``-data -clock``, on the
+library cells or on every instance left the arcs unchanged too. OpenROAD's
+own ``write_timing_model``, run on the final DEF, took the derate into
+neither the checks nor the arcs.
 
 Checks of the views
 -------------------
@@ -317,11 +335,17 @@ read another DEF. The timing models are checked in a board: a top level that
 holds the model, with the func port constraints, the constraints' drivers and
 loads, and the 5% derate above, is timed with OpenSTA, and the worst setup and
 hold slack of every clocked port is compared with sign-off's slack at the same
-corner.
+corner. Each model's ``voltage_map`` must give VDD the nominal voltage of the
+kit's core cell library of its corner, and VSS, IOVDD and IOVSS the values of
+the kit's pad library of that corner, within 5 mV. A missing, unknown,
+repeated or unread entry fails as well.
 
 ``make signoff`` runs ``make views`` and ``make check-views`` against its own
-whole sign-off run. On the layout of commit ``a0c1e19``, built from a clean
-clone, every check passed:
+whole sign-off run. The figures below are from ``make views`` and ``make
+check-views`` with the view scripts of commit ``d1d62c2``, on the release
+1.0 layout rebuilt from a clean clone of commit ``80827e5``, against a
+sign-off run of the slack check alone (``signoff run --only slack``) on the
+same DEF. Every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -342,27 +366,38 @@ clone, every check passed:
    * - netlists
      - DEF components and pins
      - same instances and masters, physical-only cells aside, same ports
-     - 165,211 instances, with the 18,606 physical-only components aside,
+     - 165,209 instances, with the 18,616 physical-only components aside,
        none differ. 41 ports, or 45 with supplies. Every instance of
        ``lacewing.pg.v`` connects a supply net.
+   * - timing model supplies
+     - the kit's core cell and pad libraries of each corner
+     - VDD, VSS, IOVDD and IOVSS within 5 mV
+     - VDD 1.08 V, 1.20 V and 1.32 V, IOVDD 3.00 V, 3.30 V and 3.60 V,
+       grounds 0 V
    * - parasitics
      - sign-off's slow, typical and fast SPEF
      - same nets, total capacitance of each within 1% or 0.1 fF
-     - 46,434 nets with 528.428 pF, 471.811 pF and 415.193 pF in all, the
+     - 46,439 nets with 523.753 pF, 467.637 pF and 411.520 pF in all, the
        same as sign-off's, and no net differs
    * - timing models
      - sign-off's func slack at the same corner
      - 68 port slacks in setup and hold, each within 0.1 ns
      - worst differences -0.027 ns (slow, ``out_data[0]`` setup), +0.017 ns
-       (typical), +0.011 ns (fast)
+       (typical, ``adc_data[3]`` hold), +0.011 ns (fast, ``adc_data[2]``
+       hold)
+
+The models differ from those of the release build only in the IOVDD
+``voltage_map``, which read 1.08 V, 1.20 V and 1.32 V there and fails the
+supply check at every corner.
 
 Each check was seen to fail on a bad input: a constraint file naming a
 missing port, an abstract with one pin moved by 1 um, a netlist without one
 decap cell, a max SPEF with its capacitance unit set back to 1 PF (38,454
 nets outside), a slow model with one setup table raised by 1 ns
-(``adc_data[0]``), and a sign-off timing run of an earlier routed layout
-(another DEF, with 50 nets and the setup and hold of ``adc_data[5]``
-outside). The router's own models failed the timing check before the
+(``adc_data[0]``), a slow model whose IOVDD reads the core voltage (the
+case in Own sign-off checks, section Hand-off views), and a sign-off
+timing run of an earlier routed layout (another DEF, with 50 nets and the
+setup and hold of ``adc_data[5]`` outside). The router's own models failed the timing check before the
 parasitics were changed (57 of 68 slacks outside at the slow corner), and so
 did the present models without the derate (38 outside, all of them outputs).
 
@@ -382,8 +417,8 @@ The README gives the sign-off status of the layout that these notes
 describe, and ``runs/release_1_0.rst`` the release run. These weaknesses stay
 as they are:
 
-- The views' IOVDD ``voltage_map`` reads the core voltage, and the 5% derate
-  must be applied to the models by the integrator, both described above.
+- The 5% derate must be applied to the models by the integrator, because
+  the model writer leaves it out of the delay arcs, as described above.
 - The models cover func mode only, and leave out the bounded delays of
   ``rst_n`` and ``irq``.
 - The platform has one set of extraction rules, so the slow and fast SPEF are
