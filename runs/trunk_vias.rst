@@ -1,0 +1,91 @@
+Clock trunk vias
+================
+
+Release 1.0 drew the ``adc_clk`` trunk at twice the default width, but each
+of its ten vias had one cut, three of them on the ``sg13g2_buf_16`` input
+pins. At 0.185 mA RMS (1.25 times, at the fast corner's 1.32 V) a single cut
+carries 0.462 of the LEF's 0.4 mA, 77% of the derated limit, while the wires
+carry 0.231. The trunk via stage (``flow/trunk_vias.tcl``, ``make
+trunk-vias``) starts from ``5_route.odb`` of the ECO and draws every trunk via
+again as one of the kit's double-cut vias.
+
+The side of the second cut follows a trunk wire that leaves the via, and a
+stack of vias keeps the side of its lowest via. On a buffer pin the Metal1
+landing must lie inside the 1.18 x 0.33 um pin, which leaves the side along
+the pin. A check pass of the router then counts markers, and a via whose
+marker involves only the trunk, a pin or a supply wire moves to its next
+side. A last detailed route would move any other net, and none had to move.
+
+We ran the stage on the rebuilt database of release 1.0 (commit
+``80827e5``, built in a clean clone with ``make eco finish``).
+
+::
+
+    Trunk via at (365.76, 1608.18): Via1_XY -> Via1_DC1R
+    Trunk via at (367.68, 1600.62): Via1_XY -> Via1_DC1L
+    Trunk via at (367.68, 1593.06): Via1_XY -> Via1_DC1L
+    Trunk via at (365.76, 1608.18): Via2_YX -> Via2_DC1R
+    Trunk via at (367.68, 1600.62): Via2_YX -> Via2_DC1L
+    Trunk via at (367.68, 1608.18): Via3_XY -> Via3_DC1T
+    Trunk via at (367.68, 1600.62): Via3_XY -> Via3_DC1L
+    Trunk via at (320.16, 1600.125): Via3_XY -> Via3_DC1B
+    Trunk via at (367.68, 1600.62): Via4_YX -> Via4_DC1L
+    Trunk via at (320.16, 1600.62): Via4_YX -> Via4_DC1L
+    Clock trunk _012_: every via has two or more cuts, 0 router markers
+
+Two tries failed first, on a scratch copy of the database. The first wrote
+the trunk's paths without the net's rule, so the whole trunk became taper at
+the default width. Its second cut at the pad then left a 0.055 um Metal3
+notch to the pad pin, which the router mended by routing the pad end again
+with single cuts, and the stage's own check stopped it (``2 vias of the
+clock trunk have one cut after routing``). The second added the check pass,
+which moved that via to the pad side, and ended with no marker, but the DEF
+showed every trunk path as ``TAPER``. With the rule restored on every path
+the trunk kept its width, the first side fitted everywhere, and no marker was
+left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Trunk via stage
+   * - vias, fewest cuts
+     - 10, 1
+     - 10, 2
+   * - worst via, RMS current against the LEF limit
+     - 0.462
+     - 0.231
+   * - worst wire, RMS current against the LEF limit
+     - 0.231
+     - 0.231
+   * - width against the default
+     - 2.000 on 65.4 um
+     - 2.000 on 65.4 um
+   * - trunk check (``scripts/clock_trunk.py``)
+     - fails on the new two-cut rule
+     - passes
+   * - components changed, against release 1.0
+     - 
+     - 0 (``make eco-compare``)
+   * - XOR polygons off the metal and via layers
+     - 
+     - 0
+   * - XOR polygons on Metal1 to TopMetal2 and vias
+     - 
+     - 676, of which 22 drawn at the trunk and 654 fill
+   * - nets rerouted (sign-off ``frozen``)
+     - 
+     - 1 (the trunk), 13 of 13 frozen items pass
+
+The trunk figures come from the final DEFs with the views' nominal
+parasitics (C = 57.3 fF). The XOR counts polygons after merging across
+400 um tiles: on the drawn layers (datatype 0) Metal2 3, Via1 3, Via2 2,
+Metal3 6, Via3 3, Metal4 2, Via4 2 and Metal5 1, all within the trunk's
+box from (320.0, 1592.9) to (368.3, 1608.4) um. The fill layers differ in
+a 200 um square around it, where the kit's fill was drawn again: Metal2
+256, Metal3 375, Metal4 10 and Metal5 13 polygons.
+
+The trunk check's length figure was wrong before this run: it skipped the
+statement after a ``RECT`` patch and left out the 46.7 um Metal5 run, so it
+reported 18.7 um for 65.4 um (``doc/checks.rst``, Clock trunk).
