@@ -469,10 +469,19 @@ netlists present at the time.
        supply pad straps, 2,031,173 segments
      - pass, 0.386 of the derated limit on a Metal1 cell pin, pad
        connections 0.028, in 77 s
+   * - supply EM, release 1.0.1
+     - whole sign-off of commit ``7f094f2`` at the busy stretch's power,
+       2,030,819 segments
+     - pass, 0.381 of the derated limit on a Metal1 cell pin, pad
+       connections 0.045
+   * - supply EM, fast corner
+     - ``signoff/lacewing_fast_power.toml`` run on the same layout, 69.05 mW
+     - pass, 0.425 of the derated limit on a Metal1 cell pin (information)
    * - clock trunk, 52% outline
      - the same run's final DEF and typical parasitics
-     - pass, width ratio 2.000 on all 18.7 um, current ratio 0.462 (a
-       single-cut via at a buffer pin)
+     - pass, width ratio 2.000 on all 18.7 um (65.4 um, the script's
+       length fault above), current ratio 0.462 (a single-cut via at a
+       buffer pin)
    * - clock trunk, good case
      - ``trunk_good.def`` with ``trunk.spef`` and ``trunk_cells.lib``
      - pass, width ratio 2.0, two cuts, current ratio 0.483 (load of 48 fF)

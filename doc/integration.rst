@@ -10,8 +10,11 @@ sealed modules that run continuously for 15 years at junction temperatures up
 to 125 C, which is why every supply wire was sized against a derated current
 limit.
 
-These notes describe release 1.0 (commit ``80827e5``), whose die is
-2,380 x 3,332 um, signed off from a clean build (``runs/release_1_0.rst``).
+These notes describe release 1.0.1 (commit ``bb132fb``), whose die is
+2,380 x 3,332 um, signed off from a clean build (``runs/release_1_0_1.rst``).
+Its layout is that of release 1.0 (commit ``80827e5``) with two cuts in
+every via of the ``adc_clk`` trunk, a metal-only change: placement, cells,
+pins and every layer below Metal1 are the same.
 
 Pinout
 ======
@@ -159,9 +162,10 @@ lies below that load, although their delay tables reach 30 pF, and the
 sign-off configuration lists their outside pins with that reason.
 
 The slacks below are the worst of each group in the func timing of the whole
-sign-off run on the layout of commit ``a0c1e19`` (``make signoff``, output in
-``build/signoff/lacewing``), with 5% on-chip variation. The layout of commit
-``6e6ff00`` and later differs from it only in the supply pad straps.
+sign-off run on the release 1.0.1 layout at commit ``7f094f2``
+(``signoff run signoff/lacewing.toml --record``, output in
+``build/signoff/lacewing``), with 5% on-chip variation. Setup includes
+recovery and hold includes removal.
 
 .. list-table::
    :header-rows: 1
@@ -174,47 +178,47 @@ sign-off run on the layout of commit ``a0c1e19`` (``make signoff``, output in
      - Hold slack, fast
    * - ``adc_data[11:0]``, ``adc_chan``
      - valid 1.0 ns to 4.5 ns after the rising ``adc_clk`` edge
-     - 0.437 (see below)
-     - 0.673
-     - 3.296
-     - 0.657
+     - 0.467 (see below)
+     - 0.665
+     - 3.310
+     - 0.624
    * - ``out_data[15:0]``, ``out_valid``, ``out_chan``
      - output delay 0 ns to 4.0 ns against ``out_clk``, 8 pF
-     - 1.599
-     - 1.229
-     - 3.878
-     - 0.306
+     - 1.602
+     - 1.224
+     - 3.879
+     - 0.305
    * - ``spi_mosi``, ``spi_cs_n``
      - driven 0 ns to 8 ns after the falling ``spi_sck`` edge
-     - 8.994
-     - 2.741
-     - 10.692
-     - 0.971
+     - 8.943
+     - 2.885
+     - 10.671
+     - 1.029
    * - ``spi_miso``
      - output delay 0 ns to 8 ns against the rising ``spi_sck`` edge, 8 pF
-     - 3.135
-     - 27.001
-     - 8.112
-     - 22.723
+     - 3.170
+     - 26.987
+     - 8.139
+     - 22.709
    * - ``rst_n``
      - delay bounded at 10 ns, no hold
-     - 5.578
+     - 5.479
      -
-     - 8.229
+     - 8.189
      -
    * - ``irq``
      - delay bounded at 10 ns, no hold, 8 pF
-     - 4.047
+     - 4.051
      -
-     - 7.586
+     - 7.594
      -
 
-The worst setup slack of the ADC bus (0.437 ns) is the scan input of chain 8,
+The worst setup slack of the ADC bus (0.467 ns) is the scan input of chain 8,
 from ``adc_data[8]`` through its hold buffers to the scan data pin of
 ``u_core.u_host.u_spi.miso_reg``, which sign-off times in func mode too. The
-capture registers of the bus (``u_capture.pad_data``) have 1.50 ns.
+capture registers of the bus (``u_capture.pad_data``) have 1.56 ns.
 
-All slacks are in ns. At 8 pF the stream changes no earlier than 0.306 ns
+All slacks are in ns. At 8 pF the stream changes no earlier than 0.305 ns
 after an ``out_clk`` edge at the fast corner, and settles at least 5.6 ns
 before the next edge at the slow corner.
 
@@ -341,11 +345,11 @@ the kit's pad library of that corner, within 5 mV. A missing, unknown,
 repeated or unread entry fails as well.
 
 ``make signoff`` runs ``make views`` and ``make check-views`` against its own
-whole sign-off run. The figures below are from ``make views`` and ``make
-check-views`` with the view scripts of commit ``d1d62c2``, on the release
-1.0 layout rebuilt from a clean clone of commit ``80827e5``, against a
-sign-off run of the slack check alone (``signoff run --only slack``) on the
-same DEF. Every check passed:
+whole sign-off run. The figures below are from ``make signoff`` of release
+1.0.1 (commit ``bb132fb``) in a clean clone, against its whole sign-off run.
+Every check passed. The same checks gave the same figures on the release 1.0
+layout with the view scripts of commit ``d1d62c2``, against a sign-off run of
+the slack check alone.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +390,7 @@ same DEF. Every check passed:
        (typical, ``adc_data[3]`` hold), +0.011 ns (fast, ``adc_data[2]``
        hold)
 
-The models differ from those of the release build only in the IOVDD
+The models differ from those of release 1.0 only in the IOVDD
 ``voltage_map``, which read 1.08 V, 1.20 V and 1.32 V there and fails the
 supply check at every corner.
 
@@ -414,7 +418,7 @@ Open items
 ==========
 
 The README gives the sign-off status of the layout that these notes
-describe, and ``runs/release_1_0.rst`` the release run. These weaknesses stay
+describe, and ``runs/release_1_0_1.rst`` the release runs. These weaknesses stay
 as they are:
 
 - The 5% derate must be applied to the models by the integrator, because

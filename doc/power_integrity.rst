@@ -27,10 +27,12 @@ workload:
 Runs
 ----
 
-Every figure below comes from release 1.0 (commit ``80827e5``), built from a
-clean clone with ``make signoff``, and from that run's whole sign-off with the
-release bars (``signoff run signoff/lacewing.toml --release``), whose output
-is ``build/signoff/lacewing``. Power and IR come from its
+Every figure below comes from the layout of release 1.0.1, which is release
+1.0's with two cuts in every via of the clock trunk. The whole sign-off of
+that layout at commit ``7f094f2`` (``signoff run signoff/lacewing.toml
+--record``, output in ``build/signoff/lacewing``) made them, and wrote the
+record that release 1.0.1 (commit ``bb132fb``) adds. The release runs at
+``bb132fb`` gave the same figures (``runs/release_1_0_1.rst``). Power and IR come from its
 ``report.json``. The supply EM and clock trunk figures come from our scripts
 on that run's current files, parasitics and DEF, as ``make checks-layout``
 runs them::
@@ -61,10 +63,29 @@ check annotates every pin from that run, with ``adc_clk`` at 10 ns and
 ``spi_sck`` at 40 ns, at the typical corner (``typ_1p20V_25C``). Glitch power
 is left out because the activity comes from a run without cell delays.
 
-The power is the average over the whole run. That run also holds the reset
-and the first intervals before the transform is busy in every interval, so
-the busy stretch alone draws somewhat more. We scale by 1.25 as the
-specification asks, and have not measured the busy stretch on its own.
+The power is the average over the run's busy stretch, which the locked
+limits take from the run's figures ``workload_busy_from_ns`` and
+``workload_busy_to_ns``: from 491,835 ns, the first interval in which every
+unit is busy, to 2,292,080 ns, the end of the workload (1.80 ms of the run's
+2.29 ms). The reset and the first three intervals, in which the transform is
+not yet busy in every interval, are left out. Release 1.0 took the average
+over the whole run. We scale by 1.25 as the specification asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Total power
+     - Core (cells, clock tree and SRAMs)
+     - Run
+   * - whole run, 0 to 2,294,720 ns
+     - 54.01 mW
+     - 36.15 mW
+     - release 1.0, ``runs/release_1_0.rst``
+   * - busy stretch
+     - 55.88 mW
+     - 37.99 mW
+     - release 1.0.1, this document
 
 The groups are those of the power check: cells are its sequential and
 combinational groups, the clock tree its clock group, the SRAMs its macro
@@ -102,7 +123,7 @@ specification's 2% at 1.25 times.
 The maps show the worst drop in each 10 um square at 1.25 times the power,
 from blue (none) to red (the rail's worst). The worst places lie in the
 gap between ``u_bank[0]`` and ``u_frame[0]``, at about (1,150, 1,155) um on
-both rails (3.70 mV on VDD and 3.98 mV on VSS at 1.25 times), and the east
+both rails (3.77 mV on VDD and 4.12 mV on VSS at 1.25 times), and the east
 half of the middle band comes next. Blank areas are the macros, whose
 internal grids are not analysed.
 
@@ -138,7 +159,8 @@ The trunk is the net from the ``adc_clk`` pad's core pin to the three
 ``sg13g2_buf_16`` of the first buffer level. It is routed with a rule of
 twice the default width and spacing, and the ECO writes its wiring again with
 that rule on every path, so that the router's tapers at the pad and buffer
-pins are gone. The current is the RMS current of the switched charge,
+pins are gone. The trunk via stage then draws each of its ten vias as one of
+the kit's two-cut vias (``runs/trunk_vias.rst``). The current is the RMS current of the switched charge,
 
     I_rms = 1.25 x 2 C V sqrt(2 / (3 t T))
 
@@ -152,7 +174,7 @@ fast corner's pad Liberty gives at this load, and T = 10 ns.
    * - Figure
      - Value
    * - length, pad pin to the three buffers
-     - 18.7 um (Metal2 7.6, Metal3 2.2, Metal4 8.1, Metal5 0.8)
+     - 65.4 um (Metal2 7.6, Metal3 2.2, Metal4 8.1, Metal5 47.5)
    * - width against the default
      - 2.00 times on every layer, pin access included
    * - capacitance
@@ -161,8 +183,49 @@ fast corner's pad Liberty gives at this load, and T = 10 ns.
      - 0.185 mA
    * - worst wire, current against the LEF limit
      - 0.231 (Metal2 to Metal5, 0.4 um)
+   * - vias
+     - 10, each with two cuts (Via1 3, Via2 2, Via3 3, Via4 2)
    * - worst via, current against the LEF limit
-     - 0.462 (single cuts at the buffer pins), 77% of the derated limit
+     - 0.231, 38% of the derated limit (0.462 with the single cuts of
+       release 1.0)
+
+Fast corner, for information
+----------------------------
+
+The same busy stretch at the fast corner (``fast_1p32V_m40C``, 1.32 V), with
+the same IR analysis, comes from ``signoff run
+signoff/lacewing_fast_power.toml --only power,ir``, run on the same layout
+with its own output folder, and the EM ratio from our script on its current
+files::
+
+    signoff run signoff/lacewing_fast_power.toml --only power,ir \
+        --out build/signoff/fast_power -j 2
+    python3 scripts/supply_em.py --ir-dir build/signoff/fast_power/ir \
+        --def build/lacewing/6_final.def --out build/supply_em_fast
+
+No figure breaks a limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Typical corner (signed off)
+     - Fast corner
+   * - power of the busy stretch
+     - 55.88 mW
+     - 69.05 mW (pads 22.13, SRAMs 8.34, clock tree 10.48)
+   * - IR drop at the workload, VDD / VSS
+     - 0.252% / 0.275%
+     - 0.255% / 0.279% of 1.32 V
+   * - IR drop at 1.25 times, VDD / VSS
+     - 0.314% / 0.344%
+     - 0.319% / 0.349% (limit 2%)
+   * - worst supply EM ratio at 1.25 times
+     - 0.381 of the derated limit
+     - 0.425 of the derated limit (a Metal1 cell pin)
+
+The fast corner draws about a quarter more, mostly from the square of its
+10% higher supply, and its drop in percent stays close to the typical one.
 
 What the analysis leaves out
 ----------------------------
@@ -174,7 +237,7 @@ What the analysis leaves out
   Metal4 pins.
 - Power is at the typical corner, with typical-corner Liberty for cells,
   pads and SRAMs. Leakage at 125 C, which is higher than at the typical
-  corner, is not included.
+  corner, is not included. The fast corner is given below as information.
 - The current of a via array is the sum of the magnitudes of its
   connections, which errs high where current circulates through the array.
 - Signal nets other than the clock trunk are not part of these checks.

@@ -345,7 +345,9 @@ first buffer level, side by side next to the pad.
   most 150 um long, twice the default width (0.40 um on Metal2 to Metal5) and
   twice the default spacing, by a non-default rule. Every via on it has two
   cuts, the kit's double-cut vias, which a metal-only stage draws after the
-  ECO. Its RMS current is derived in the power grid section.
+  ECO. In release 1.0.1 one Metal4 landing of these vias, near the pad, lies
+  0.305 um from a neighbour, under the rule's spacing of 0.42 um. Its RMS
+  current is derived in the power grid section.
 - The register branch clocks every core register. Its mean arrival is the
   reference for the other two.
 - The SRAM branch clocks the 13 clock pins of the 11 macros about 1.0 ns ahead

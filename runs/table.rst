@@ -107,3 +107,30 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 2
      - 0 counted (main, back-end, density); LVS clean; SIGNOFF PASS
      - 0.782
+   * - ``hold_flow_signoff`` (flow reports with the LEF's cut resistance)
+     - d0dfe6a, on the 80827e5 layout
+     - timing reports
+     - flow +0.454 (sign-off +0.467)
+     - 0.000
+     - flow +0.117 fast, +0.348 slow (sign-off +0.115, +0.328)
+     - 2
+     - not run
+     - 0.782
+   * - ``trunk_vias`` (two cuts in every trunk via, metal only)
+     - 7f094f2
+     - sign-off with the extra rules (``--record``)
+     - sign-off +0.467
+     - 0.000
+     - sign-off +0.115
+     - 2
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS
+     - 0.782
+   * - ``release_1_0_1`` (clean build, ``make signoff``, then the release bars)
+     - bb132fb
+     - sign-off, own checks, release
+     - sign-off +0.467
+     - 0.000
+     - sign-off +0.115
+     - 2
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs
+     - 0.782

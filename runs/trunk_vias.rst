@@ -89,3 +89,13 @@ a 200 um square around it, where the kit's fill was drawn again: Metal2
 The trunk check's length figure was wrong before this run: it skipped the
 statement after a ``RECT`` patch and left out the 46.7 um Metal5 run, so it
 reported 18.7 um for 65.4 um (``doc/checks.rst``, Clock trunk).
+
+After the release runs, a measurement of the final DEFs with the LEF's via
+shapes (a script not kept in the repository) found the Metal4 landing of
+the Via4 pair at the pad end 0.305 um from net ``_021_``: above the LEF's
+0.21 um, below the 0.42 um of the trunk's non-default rule. In release 1.0
+the nearest landing was 0.520 um away. The stage picks a side by the
+router's markers, and the router's check does not hold the trunk to its
+rule's spacing, nor does sign-off's. The side along the Metal4 wire would
+keep that landing inside the trunk; it was not tried, because it changes
+the signed-off layout.
