@@ -4,7 +4,7 @@ Own sign-off checks
 The sign-off command does not measure four of the chip's targets: current
 density in the supply grid, the clock trunk, the scan chains and unknown
 control outputs after reset. A fifth script holds the metal-only ECO of
-release 1.0.1 to release 1.0. We cover them with the scripts below. Each one
+release 1.0.1 to release 1.0. The scripts below cover them. Each one
 exits non-zero with a line that starts with its name and ``FAIL`` when a target
 is missed, and also when an input is missing, cannot be parsed or holds
 nothing to judge. Each was seen to pass on a good input and to fail on a bad
@@ -182,7 +182,7 @@ wire is I over the limit times its width, and of each via I over the limit
 times its cuts. Every via must have at least two cuts, counted from the
 via's definition in the DEF or the technology LEF.
 
-We hold this current to the DC limit, as the specification asks, although a
+This current is held to the DC limit, as the specification asks, although a
 clock wire carries a current of both signs with no average. The LEF gives no
 RMS or peak limit for these layers, and Joule heating follows the RMS
 current, so the DC limit at the same derating is the only bound that the kit

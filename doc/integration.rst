@@ -317,10 +317,10 @@ Using the timing models
   characterized (3.0 V slow, 3.3 V typical, 3.6 V fast).
 
 The derate is left to the integrator because the router's model writer does
-not put it into the arcs. We wrote the slow model twice on the release 1.0
-database, once with the func constraints and once with their four
-``set_timing_derate`` lines removed, and compared every table of the two
-files. The derate changed all 75 setup and hold tables (the first entry of the
+not put it into the arcs. The slow model was written twice on the release
+1.0 database, once with the func constraints and once with their four
+``set_timing_derate`` lines removed, and every table of the two files was
+compared. The derate changed all 75 setup and hold tables (the first entry of the
 rising setup of ``adc_data[0]`` went from 1.657 ns to 2.000 ns) and none of
 the 180 delay and transition tables, late or early. At the smallest slew and
 load ``out_data[0]`` rises 7.467 ns (early) and 7.506 ns (late) after

@@ -33,8 +33,8 @@ that layout at commit ``7f094f2`` (``signoff run signoff/lacewing.toml
 --record``, output in ``build/signoff/lacewing``) made them, and wrote the
 record that release 1.0.1 (commit ``bb132fb``) adds. The release runs at
 ``bb132fb`` gave the same figures (``runs/release_1_0_1.rst``). Power and IR come from its
-``report.json``. The supply EM and clock trunk figures come from our scripts
-on that run's current files, parasitics and DEF, as ``make checks-layout``
+``report.json``. The supply EM and clock trunk figures come from the repository's
+scripts on that run's current files, parasitics and DEF, as ``make checks-layout``
 runs them::
 
     python3 scripts/supply_em.py --ir-dir build/signoff/lacewing/ir \
@@ -69,7 +69,7 @@ limits take from the run's figures ``workload_busy_from_ns`` and
 unit is busy, to 2,292,080 ns, the end of the workload (1.80 ms of the run's
 2.29 ms). The reset and the first three intervals, in which the transform is
 not yet busy in every interval, are left out. Release 1.0 took the average
-over the whole run. We scale by 1.25 as the specification asks.
+over the whole run. The average is scaled by 1.25, as the specification asks.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ Fast corner, for information
 The same busy stretch at the fast corner (``fast_1p32V_m40C``, 1.32 V), with
 the same IR analysis, comes from ``signoff run
 signoff/lacewing_fast_power.toml --only power,ir``, run on the same layout
-with its own output folder, and the EM ratio from our script on its current
+with its own output folder, and the EM ratio from the supply EM script on its current
 files::
 
     signoff run signoff/lacewing_fast_power.toml --only power,ir \

@@ -19,7 +19,7 @@ FFT, separates the two spectra, forms their cross-spectrum per bin, scales it
 by a host-written correction and adds it into the band's sums. A host reads
 the sums over SPI.
 
-We build the chip flat, as one level named ``lacewing`` that holds the 68 pads
+The chip is built flat, as one level named ``lacewing`` that holds the 68 pads
 around the core module ``lacewing_core``. Some 40,000 cells and 11 SRAMs fit
 one place-and-route run, a single level keeps the whole IR-drop budget for the
 chip, and timing needs no stitching across a boundary.
@@ -50,7 +50,7 @@ Five bands are not supported, although the plan allowed them. The host reaches
 a band's frame buffer and accumulator through a band field of two bits in the
 word address (addr[11:10], Address map section of the Lacewing-PNA interface),
 so a fifth band would have no host address. Room for it would move the memory
-regions of the four-band map, and we keep that map as frozen. Elaboration
+regions of the four-band map, and that map is kept frozen. Elaboration
 therefore stops with an error for any value other than 3 or 4.
 
 The cell counts come from the synthesis script at commit ``33cb142``, run with
@@ -873,7 +873,7 @@ script gives these fits for the core above.
 The channel holds the synthesized transform cells less the averager, the
 accumulator wrappers and the host port, which go to the averager group. The
 band_decimator would move to the middle band if the channel passed 65%. It
-fits in the channel at 58%, but we place it in the middle band anyway, next
+fits in the channel at 58%, but it is placed in the middle band anyway, next
 to ``u_frame[3]`` and the front end whose pairs it filters, which leaves the
 channel at 50%.
 
@@ -929,7 +929,7 @@ the SRAM datasheets at 1.2 V, with everything busy and no clock gated.
      -
      - 54.7 mW
 
-We design for 60 mW, the sum rounded up for what the estimate leaves out.
+The design value is 60 mW, the sum rounded up for what the estimate leaves out.
 At 1.25 times this is 75 mW, or 62.5 mA on each rail at 1.2 V. The limits are
 read from the technology LEF of the flow's ihp-sg13g2 platform, and the sheet
 resistances from the same LEF, which sign-off also uses.
@@ -985,7 +985,7 @@ The grid is built as follows.
   crossing gets at least 4 cuts of Via4 to the pins and of TopVia1 to the
   TopMetal1 stripes above.
 
-The widths are not set by current. We chose 16 um at 100 um so that any
+The widths are not set by current. 16 um at 100 um was chosen so that any
 200 um window holds exactly four stripes, which puts TopMetal1 and TopMetal2
 at 32% in the core, inside their 25% to 70% density window. The Metal5
 straps give 40% over the macros, which have no Metal5 of their own, inside
@@ -1063,7 +1063,7 @@ Grid as built
 
 The grid script builds the ring, the stripes, the two-cut stacks and the SRAM
 straps with the sizes above, and finds the macros and their orientations in
-the database. We measured it on the placed design, before the clock tree, and
+the database. It was measured on the placed design, before the clock tree, and
 on the routed one, with the typical Liberty and one toggle rate on every net,
 chosen so that the core draws the 60 mW design value. Each rail is fed at its
 six supply pads. Three points differ from the derivation.

@@ -22,7 +22,7 @@ stored (about 110 kB in all).
 Stimulus
 ========
 
-We use one generator for all noise. Every ADC word, of either channel, clocks
+All noise comes from one generator. Every ADC word, of either channel, clocks
 a 32-bit Galois LFSR twelve times and takes the low twelve bits of its state
 as the two's complement word. The LFSR shifts right and XORs 0xA3000000 into
 the state when the bit shifted out is 1. The bench seeds it so that its first
@@ -58,9 +58,9 @@ a0 follows from the interface description: the core leaves reset on the third
 
 Two things are not fixed at the pins, and the model is run once for each
 possibility. The edge at which a register write reaches the front end depends
-on the SPI crossing, and we allow it to land 2 to 8 edges after the last bit
+on the SPI crossing, and the check allows it to land 2 to 8 edges after the last bit
 of the word. The release of a host core reset goes through the same crossing,
-and we allow a0 to lie 192 to 202 edges after the release frame opens. Each
+and the check allows a0 to lie 192 to 202 edges after the release frame opens. Each
 distinct outcome is stored, the stream must match one of them exactly, and
 the latency is then taken against that outcome's a0. The data alone decides
 the outcome, so a longer or shorter pipeline still shows as a different
@@ -360,7 +360,7 @@ so the first pad reset gives the core reset no falling edge. In simulation
 the registers behind clock gates take their asynchronous reset only on that
 edge, and their clocks are stopped in reset, so the power-up values stayed
 until four pairs had passed through. A register with an asynchronous reset
-is cleared by the level in silicon, so we did not treat this as a design
+is cleared by the level in silicon, so this was not treated as a design
 fault.
 
 Every run but ``scan`` now starts with a pad reset whose release lasts six
@@ -661,8 +661,8 @@ What the proofs leave open:
   so a pair of the band in service is never written and its window stalls
   for as long as the bit is set. A ``go`` can then come while the pass
   runs, and assumption B does not hold. The equivalence of mutant 92 is
-  therefore shown for functional mode only. We did not look for a
-  difference at the pins in scan mode.
+  therefore shown for functional mode only. Scan mode was not
+  checked for a difference at the pins.
 - The ``slow_average`` case fails at the proof's own accounting and not at
   assumption B, which that change breaks only at the next ``go``, more than
   16,000 cycles after reset. Any change of the sequencer's timing, harmful
@@ -715,9 +715,9 @@ every register of the core reset, and its ``quiesce`` and ``core_run`` logic
 and band 0's macro enable, read by hand against ``core_reset.v`` and
 ``frame_buffer.v``, are the same functions. At
 ``fa0cb61`` band 0's frame writes (time, address and data) are the same on
-the RTL and the synthesized netlist over the whole run. So we found no
-zero-delay race, no register removed or merged, and no difference of
-function behind this failure.
+the RTL and the synthesized netlist over the whole run. So no zero-delay
+race, no register removed or merged, and no difference of function was
+found behind this failure.
 
 The 200 ns pause of ``fa0cb61`` leaves 30 ns over the 21-edge bound at a
 10 ns period, but it was not derived and a lost write was reported as an

@@ -52,8 +52,8 @@ $(FINISH_BUILD)/kit/sealring.py $(FINISH_BUILD)/kit/filler.py:
 	cp $(KIT_KLAYOUT)/tech/scripts/$(notdir $@) $@
 
 # The kit's Activ and GatPoly step is left out, because it runs for over half
-# an hour on a die of this size. The kit fills the metals, and our own script
-# fills Activ and GatPoly outside the cell outlines and then the room that the
+# an hour on a die of this size. The kit fills the metals, and fill.py fills
+# Activ and GatPoly outside the cell outlines and then the room that the
 # kit's grid leaves between the routes on Metal2 to Metal5.
 $(LACEWING_BUILD)/6_final.gds: $(LACEWING_BUILD)/6_final.def flow/finish/merge.py flow/finish/fill.py \
 		$(FINISH_BUILD)/kit/sealring.py $(FINISH_BUILD)/kit/filler.py

@@ -3,17 +3,17 @@ Density fill
 
 The rehearsal of ``runs/finish_first_routed.rst`` failed the deck's density
 rules on global Activ and GatPoly, on two Activ windows in the south-east and
-on 17 Metal2 to Metal5 windows over the core. We fixed both causes in the
-layout and the finishing steps, routed again from the tree and rebuilt the
-GDS.
+on 17 Metal2 to Metal5 windows over the core. Both causes were fixed in the
+layout and the finishing steps, the design was routed again from the tree
+and the GDS was rebuilt.
 
 Activ and GatPoly
 -----------------
 
 About 1.6 mm2 of the core was covered by ``sg13g2_fill_1`` and
-``sg13g2_fill_2``, and our own Activ and GatPoly fill goes only outside cell
-outlines, so GatPoly could not reach 15% from fill. We now place
-``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every free gap of four sites or
+``sg13g2_fill_2``, and the added Activ and GatPoly fill goes only outside cell
+outlines, so GatPoly could not reach 15% from fill. ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` are now placed in every free gap of four sites or
 more after global routing and before detailed routing
 (``flow/route_decap.tcl``, the route stage's pre-detail-route hook). The
 placer must close every gap, so gaps of one to three sites get fillers in the
@@ -22,7 +22,7 @@ ECO's hold buffers. The decaps are joined to VDD and VSS by the design's
 global connections. The ECO then fills the rest with the two empty fillers
 as before.
 
-We kept the decaps in the rows beside the SRAMs and the pads, because the
+The decaps were kept in the rows beside the SRAMs and the pads, because the
 router and the ECO ran clean with them there::
 
     [INFO DPL-0001] Placed 143331 filler instances.
@@ -32,8 +32,8 @@ router and the ECO ran clean with them there::
 
 The detailed router started from 445 violations and ended at 0 after six
 passes, and antenna repair left 0. After the ECO, which added 53 hold
-buffers, 70 decaps were gone and none of the others had moved. We checked
-this by comparing the positions of all decaps in ``5_2_route.odb`` and
+buffers, 70 decaps were gone and none of the others had moved. This was
+checked by comparing the positions of all decaps in ``5_2_route.odb`` and
 ``5_route.odb``.
 
 .. list-table::
@@ -63,7 +63,7 @@ The failing windows lay over the logic and the SRAMs between y 800 and
 covered 7.1% and the kit's fill 2.1%, yet 47% of the square was free room at
 least 1 um wide and 0.42 um from metal. The kit's script steps its squares
 on one grid for the whole die, and between routes that grid seldom fits.
-Squares and bars of our own on a few offsets added only 9% there.
+Custom squares and bars on a few offsets added only 9% there.
 
 ``flow/finish/fill.py`` now takes the free room itself on Metal2 to Metal5,
 within the core's outline and over the SRAMs. It removes everything within
@@ -92,7 +92,7 @@ four threads, 20 minutes) gave no marker::
     Metal5     Density % = 50.42%  [Min = 35.00%,  Max = 60.00%]
     KLayout DRC Check Passed: No DRC violations detected in the layout.
 
-The deck prints only global figures, so the windows below are from our own
+The deck prints only global figures, so the windows below are from a separate
 KLayout count, in 800 um windows stepped by 400 um from the origin. Before
 are the deck's figures of the rehearsal.
 
@@ -106,13 +106,13 @@ are the deck's figures of the rehearsal.
      - After, lowest window
      - Rule
    * - Activ
-     - 29.1% (about 36% counted with our fill)
+     - 29.1% (about 36% counted with the added fill)
      - 23.9%
      - 40.2%
      - 27.7%
      - 35% to 55% global, 25% to 65% a window
    * - GatPoly
-     - 10.4% (about 13% counted with our fill)
+     - 10.4% (about 13% counted with the added fill)
      - no rule
      - 16.2%
      - no rule
@@ -149,7 +149,7 @@ are the deck's figures of the rehearsal.
      - as Metal1
 
 The highest window is 56.7% (Metal5), and Activ's is 43.9%. On Metal2 to
-Metal5 our own check of the new fill found no shape under 1 um wide, none over 5 um,
+Metal5 a separate check of the new fill found no shape under 1 um wide, none over 5 um,
 none within 0.42 um of metal and no two fill shapes closer than 0.42 um,
 the kit's included. The deck's main rules check only the 5 um limit and
 the spacing to metal.
@@ -198,5 +198,5 @@ Open and unchecked
 - The fill's coupling to signal wires is not in any timing run, since
   extraction reads the DEF.
 - The stage stamps checksum all of ``flow/config.mk``, so the change in its
-  routing section also marks the tree stage stale. We restarted from the
-  route stage with the tree's database held (``make -o``).
+  routing section also marks the tree stage stale. The run restarted
+  from the route stage with the tree's database held (``make -o``).

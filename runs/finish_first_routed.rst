@@ -24,8 +24,8 @@ passes the die's sizes crosswise, and the ring now covers (0, 0) to
 layer map, which the deck reads, so no copy to another datatype is needed.
 
 The kit's metal fill took 6.6 minutes on a placed trial and about 10 on the
-routed GDS. We measured the densities with KLayout after the kit's metal
-fill, and our own script then added the Activ and GatPoly fill:
+routed GDS. The densities were measured with KLayout after the kit's metal
+fill, and the fill script then added the Activ and GatPoly fill:
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ DRC rehearsal
 -------------
 
 ``make drc`` ran the kit's deck with its main rules and density, without
-the extra rules, on the GDS before our own Activ and GatPoly fill, in four
+the extra rules, on the GDS before the added Activ and GatPoly fill, in four
 parts of one thread each. Every table of the main rules came out clean
 except three, and the angle table had not finished after 30 minutes::
 
@@ -81,8 +81,8 @@ does not count.
 
 The off-grid markers sit on Metal1 pin shapes inside the SRAMs (for
 example at (1997.721, 2846.52) um in ``u_accum[1]``) and the pads' clamp
-cells, whose layouts are the kit's. We have not yet found out whether
-sign-off counts them.
+cells, whose layouts are the kit's. Whether sign-off counts them is not
+yet known.
 
 The density markers are real:
 
@@ -106,12 +106,12 @@ The density markers are real:
      - the logic between y 800 and 2800 um
 
 The kit's metal fill uses large squares, which find little room between the
-routes in the logic. Our own Activ and GatPoly fill adds 7.2% and 2.6% of
-the die, which by our count lifts Activ to about 36% and GatPoly to about
+routes in the logic. The added Activ and GatPoly fill covers 7.2% and 2.6%
+of the die, which by a separate count lifts Activ to about 36% and GatPoly to about
 13%.
 
 The deck's Activ:filler and GatPoly:filler tables then ran on a first
-version of our fill, which kept 40 um from the die edge. They gave four
+version of the fill script, which kept 40 um from the die edge. They gave four
 GFil.d markers, all at the two upper corners of the seal ring, about 45 um
 in from both edges, where the ring is chamfered. The band is now 50 um, and
 that version has not been run through the deck.
@@ -123,8 +123,8 @@ Open and unchecked
   Decap cells in place of part of the empty fillers, inserted before
   detailed routing, add Activ and GatPoly inside the core, and a finer metal
   fill between the routes would raise the metal windows.
-- The density tables have not run on the GDS with our own Activ and GatPoly
-  fill, so its gain is our count, not the deck's, and the filler tables have
+- The density tables have not run on the GDS with the added Activ and GatPoly
+  fill, so its gain is from a separate count, not from the deck, and the filler tables have
   not run on the 50 um band.
 - The angle table of the rehearsal was stopped after 30 minutes.
 - The extra rules of the deck were left out.

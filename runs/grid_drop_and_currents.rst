@@ -34,8 +34,9 @@ holds one of the 24 clock gates. Before the clock tree the engine gate
 and the Liberty puts that net's switching current into the one cell, which
 reaches the grid through a 0.44 um rail and stacks 100 um apart. Outside
 these rows the worst drop was 2.2 mV on VDD and 4.2 mV on VSS, and no rail or
-stack carried more than 0.10 of its DC limit. We changed nothing, since the
-tree spreads this current over its buffers, and checked again after routing.
+stack carried more than 0.10 of its DC limit. Nothing was changed, since
+the tree spreads this current over its buffers, and the check was repeated
+after routing.
 
 Routed design
 -------------

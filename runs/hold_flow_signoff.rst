@@ -2,7 +2,7 @@ Flow hold against sign-off at the slow corner
 =============================================
 
 After the ECO the flow's timing reports read hold 65 ps lower than sign-off
-at the slow corner, while the fast corner agreed within 10 ps. We traced it on
+at the slow corner, while the fast corner agreed within 10 ps. It was traced on
 the release 1.0 database (80827e5, nothing rebuilt) with ``make timing-eco``
 and ``signoff run signoff/lacewing.toml --only slack`` in a folder of its own.
 
@@ -107,7 +107,7 @@ the constraints and those copies. The script stops (FLW-0541) when the LEF
 gives no cut resistance. It did so on a copy of the technology LEF with the
 resistance lines removed.
 
-We left ``flow/extract.tcl`` as it was, because it is an input of the ECO
+``flow/extract.tcl`` was left as it was, because it is an input of the ECO
 stage. The ECO reads its SPEF for the repair, so a change there would rebuild
 the ECO and could move its buffers. The make rule still runs that extraction
 into ``timing_<stage>.spef`` before each report, and the reports no longer read
@@ -165,7 +165,7 @@ Open
   on the ``scaled0[27]`` output). With the resistance now matched, this
   capacitance delays the launch tree and data by 24 ps and the capture side
   by 4 ps net of the hold time. Changing the extraction's coupling and context
-  settings did not change the capacitance. We did not trace it further.
+  settings did not change the capacitance. It was not traced further.
 - The same capacitance leaves the shift-mode recovery path from ``rst_n`` (a
   6.6 ns chain of 31 buffers and a mux, with no clock on it) 132 ps short of
   sign-off. Before the change it was 90 ps short, because the missing via

@@ -2,10 +2,10 @@ Outline at 52%
 ==============
 
 The locked goal ``die_area_um2`` (at most 7,950,000 um2) failed on the landed
-die of 2,400 x 3,360 um, whose core was held to 1,700 um by a round floor. We
-derived the floor from the upper ``u_accum`` pair instead (two 784.48 um
+die of 2,400 x 3,360 um, whose core was held to 1,700 um by a round floor. The
+floor was derived from the upper ``u_accum`` pair instead (two 784.48 um
 macros, two 40 um halos and a 20 um channel for the north pads' signals,
-1,669 um) and sized the die from the routed cell area at freeze, 0.782 mm2,
+1,669 um) and the die sized from the routed cell area at freeze, 0.782 mm2,
 with ``scripts/die_size.tcl``: 2,380 x 3,332 um (7,930,160 um2), core
 1,680.00 x 2,627.10 um. In the same runs the supply pads got straps of their
 own to the rings, the ECO rewrote the clock trunk at full width, and the
@@ -37,7 +37,7 @@ Second run: window SRAM in the upper row
 ----------------------------------------
 
 No wire crosses the lower transform row, because the south edge holds only
-supply pads. We moved ``u_frame[1]`` into the lower row and ``u_window``
+supply pads. ``u_frame[1]`` was moved into the lower row and ``u_window``
 (236.8 um wide) into the upper row, which left the upper row's gaps at 170 um
 and the lower row with 1,599 um of 1,680 um filled. The pad straps' via arrays
 now fill only the room beside the grid's own vias.

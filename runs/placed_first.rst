@@ -10,7 +10,7 @@ macros fill 50.1% of it (``make check-floorplan``).
 Fenced loop
 -----------
 
-We first fenced the butterfly and multiplier into the south channel and the
+The first variant fenced the butterfly and multiplier into the south channel and the
 averager into the north channel, as the plan's floorplan asks. Timing and
 congestion both got much worse:
 

@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-The release commit is ``80827e5``. We cloned its parent ``8e8f9fc`` into an
-empty folder, so that ``build/`` began empty, and built every stage from the
-sources to the GDS and the views with ``make eco finish`` (22 minutes). We
-then pulled ``80827e5``, which adds only the record ``runs/signoff.csv``, and
-ran::
+The release commit is ``80827e5``. Its parent ``8e8f9fc`` was cloned into an
+empty folder, so that ``build/`` began empty, and every stage was built from
+the sources to the GDS and the views with ``make eco finish`` (22 minutes).
+Then ``80827e5``, which adds only the record ``runs/signoff.csv``, was pulled,
+and the following command was run::
 
     make signoff SIGNOFF_CONFIG='signoff/lacewing.toml -j 14 --release'
 

@@ -9,11 +9,11 @@ The sign-off's power now takes the workload run's busy stretch, as the
 locked limits ask, and the own checks hold the trunk to two cuts a via and
 the layout to release 1.0 off the metal layers.
 
-We cloned ``7f094f2`` into an empty folder, so that ``build/`` began empty,
-and built every stage from the sources to the GDS and the views, and release
-1.0 again in its own work tree, with ``make eco finish eco-reference`` (24
-minutes). We then pulled ``bb132fb``, which adds only the record
-``runs/signoff.csv``, and ran ``make signoff`` with the plain configuration,
+``7f094f2`` was cloned into an empty folder, so that ``build/`` began empty,
+and every stage was built from the sources to the GDS and the views, and
+release 1.0 again in its own work tree, with ``make eco finish eco-reference``
+(24 minutes). Then ``bb132fb``, which adds only the record
+``runs/signoff.csv``, was pulled, and ``make signoff`` was run with the plain configuration,
 the kit's extra DRC rules included, and after it the release bars on the same
 build::
 
@@ -282,7 +282,7 @@ What stays open
   0.305 um from net ``_021_``. That meets the LEF's 0.21 um but not the
   0.42 um of the trunk's non-default rule (0.520 um in release 1.0, at the
   Via3 landing). Sign-off holds such nets to the LEF's spacing, and the
-  router's check found no marker. We measured it after the release runs from
+  router's check found no marker. It was measured after the release runs from
   the final DEF and the LEF's via shapes, with a script that is not in the
   repository, and left it, because another side for that via would change
   the signed-off layout. The trunk via stage does not check the rule's

@@ -1,7 +1,7 @@
 Whole sign-off of the 52% outline
 =================================
 
-We ran ``make signoff`` from a clean clone at commit ``a0c1e19``, with
+``make signoff`` ran from a clean clone at commit ``a0c1e19``, with
 ``build/`` empty and the sign-off step given ``-j 14 --record``. The flow
 took 21 minutes from the sources to the GDS and the views, and the sign-off
 run 90 minutes, most of it in the DRC deck with its extra rules. Every check
@@ -84,7 +84,7 @@ The worst setup path of the run is the scan input of chain 8, from
 The flow's own report after the ECO reads hold +0.127 ns at the fast corner
 against sign-off's +0.117 ns, and +0.253 ns at the slow corner against
 +0.320 ns. The binding corner now agrees within 11 ps. At the slow corner the
-flow stays 67 ps on the safe side, which we did not trace further.
+flow stays 67 ps on the safe side, which was not traced further.
 
 The run wrote ``runs/signoff.csv`` (20 figures). Its figures do not depend on
 the straps, so the release run on the corrected layout is held to it.

@@ -56,13 +56,13 @@ At 1.25 times the power this is 0.26% and 0.31%, against 2% per rail. The
 workload's power from the run's instance table is 53.2 mW (cells 29.6 mW,
 pads 17.9 mW, SRAMs 5.8 mW), at the typical corner.
 
-Our supply EM script on the run's current files (``make checks-layout``)::
+The supply EM script on the run's current files (``make checks-layout``)::
 
     supply_em: 796089 segments judged
     FIGURE supply_em_worst_ratio 0.2137
     supply_em: PASS
 
-Our clock trunk script on the same run::
+The clock trunk script on the same run::
 
     clock_trunk: C = 0.0078 pF of wire + 0.0511 pF of pins, I_rms = ... = 0.190 mA
     FIGURE clock_trunk_width_ratio 1.000

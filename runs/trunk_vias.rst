@@ -16,7 +16,7 @@ the pin. A check pass of the router then counts markers, and a via whose
 marker involves only the trunk, a pin or a supply wire moves to its next
 side. A last detailed route would move any other net, and none had to move.
 
-We ran the stage on the rebuilt database of release 1.0 (commit
+The stage ran on the rebuilt database of release 1.0 (commit
 ``80827e5``, built in a clean clone with ``make eco finish``).
 
 ::

@@ -238,7 +238,7 @@ The margin is 260 ns, six ``spi_sck`` periods. The transform answers within
 access), so a memory read is late only if that answer took more than 44
 cycles. A register read takes at most 80 ns. With the 8 dummy bits first
 planned, the acknowledge would be due 5 periods (200 ns) after the request,
-which a read that waits for the host phase cannot meet. We use 16 dummy bits.
+which a read that waits for the host phase cannot meet. The frame uses 16 dummy bits.
 Twelve would do, and sixteen keep the frame in whole bytes, make the header
 and the dummy field one 32-bit unit of the bit counter, and leave room for a
 later change of the transform's host phase. At 25 MHz no read is late, and

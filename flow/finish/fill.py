@@ -73,7 +73,7 @@ def main():
     # METAL FILL
     # The kit's fill steps its squares on one grid for the whole die, so it
     # leaves most of the room between routes over the logic and the SRAMs
-    # empty. Our fill takes the free room itself, one process a layer.
+    # empty. This fill takes the free room itself, one process a layer.
     core = db.Region()
     for inst in top.each_inst():
         if inst.cell.name.startswith(("sg13g2_", "RM_IHPSG13_")) and not inst.cell.name.startswith("sg13g2_IOPad"):
