@@ -24,6 +24,16 @@ XPROP_NETLIST ?= build/lacewing/synth.v
 
 .PHONY: check-scan check-xprop-rtl check-xprop-netlist check-sim-cases
 
+# TRUNK VIA STAGE AS DEF
+# The ECO compare reads the stage's input and output databases as DEF.
+ECO_BUILD := $(CHECKS_BUILD)/eco
+
+$(ECO_BUILD)/5_route.def $(ECO_BUILD)/5_5_trunk.def: $(ECO_BUILD)/%.def: $(LACEWING_BUILD)/%.odb
+	mkdir -p $(ECO_BUILD)
+	echo "write_def $@.new" | $(ROUTER) -exit -no_init -threads 2 -db $< /dev/stdin \
+		> $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	mv $@.new $@
+
 # SCAN SHIFT
 check-scan:
 	python3 tests/scan/run_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
