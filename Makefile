@@ -9,7 +9,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/lacewing.toml
 
 .PHONY: all test bench early checks-layout own-checks signoff clean-build
-.PHONY: pinout eco-reference eco-compare
+.PHONY: pinout eco-compare eco-compare-cases
 
 all: place
 
@@ -33,7 +33,7 @@ test:
 	$(MAKE) flow-ci
 	$(MAKE) early
 
-# LAYOUT CHECKS OF OUR OWN
+# PROJECT LAYOUT CHECKS
 # They read the files of the last whole sign-off run.
 SIGNOFF_OUT := build/signoff/lacewing
 
@@ -65,28 +65,38 @@ own-checks:
 pinout:
 	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def --out doc/pinout.rst
 
-# METAL-ONLY ECO AGAINST RELEASE 1.0
-# Release 1.0 is built again from its commit in a work tree under build/, and
-# the layout with the trunk vias is compared with it: the same placement and
-# masters, and no XOR difference off the metal and via layers.
-RELEASE_1_0 := 80827e5
-REFERENCE := build/reference_1_0
+# METAL-ONLY TRUNK VIA STAGE
+# The stage's input and output databases must hold the same components, pins,
+# connections and shapes below Metal1. The changed shapes of each metal and via
+# layer are counted.
+eco-compare: $(LACEWING_BUILD)/5_5_trunk.odb $(ECO_BUILD)/5_route.def $(ECO_BUILD)/5_5_trunk.def
+	python3 scripts/eco_compare.py --before $(ECO_BUILD)/5_route.def --after $(ECO_BUILD)/5_5_trunk.def
 
-eco-reference: $(REFERENCE)/build/lacewing/6_final.gds
+# Each bad case must fail for its own reason.
+ECO_CASES := $(ECO_BUILD)/cases
+ECO_CASE := python3 scripts/eco_compare.py --before $(ECO_CASES)/before.def --after $(ECO_CASES)
 
-$(REFERENCE)/build/lacewing/6_final.gds:
-	rm -rf $(REFERENCE)
-	git worktree prune
-	git worktree add --detach $(REFERENCE) $(RELEASE_1_0)
-	$(MAKE) -C $(REFERENCE) eco finish > $(REFERENCE).log 2>&1 || (tail -20 $(REFERENCE).log; exit 1)
-
-eco-compare: $(REFERENCE)/build/lacewing/6_final.gds
-	python3 scripts/eco_compare.py --ref-gds $(REFERENCE)/build/lacewing/6_final.gds \
-		--gds $(LACEWING_BUILD)/6_final.gds --ref-def $(REFERENCE)/build/lacewing/6_final.def \
-		--def $(LACEWING_BUILD)/6_final.def --threads 8
+eco-compare-cases:
+	python3 tests/cases/eco/make_cases.py $(ECO_CASES)
+	$(ECO_CASE)/good.def
+	! $(ECO_CASE)/moved.def > $(ECO_CASES)/moved.log
+	grep 'moved u_second' $(ECO_CASES)/moved.log
+	! $(ECO_CASE)/flipped.def > $(ECO_CASES)/flipped.log
+	grep 'flipped u_second' $(ECO_CASES)/flipped.log
+	! $(ECO_CASE)/remastered.def > $(ECO_CASES)/remastered.log
+	grep 'remastered u_first' $(ECO_CASES)/remastered.log
+	! $(ECO_CASE)/base.def > $(ECO_CASES)/base.log
+	grep 'added on GatPoly' $(ECO_CASES)/base.log
+	! $(ECO_CASE)/port.def > $(ECO_CASES)/port.log
+	grep 'pin clk_in changed' $(ECO_CASES)/port.log
+	! $(ECO_CASE)/rewired.def > $(ECO_CASES)/rewired.log
+	grep 'net clk_in connects other pins' $(ECO_CASES)/rewired.log
+	! $(ECO_CASE)/unknown_via.def > $(ECO_CASES)/unknown_via.log
+	grep 'via Via2_DC9X is defined neither' $(ECO_CASES)/unknown_via.log
+	@echo "ECO compare cases: the good case passed and every bad case failed"
 
 # FULL SIGN-OFF
-# Every stage from the sources to the GDS, the sign-off command and our own checks.
+# Every stage from the sources to the GDS, the sign-off command and the project's own checks.
 signoff:
 	$(MAKE) eco
 	$(MAKE) finish
