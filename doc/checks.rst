@@ -22,9 +22,10 @@ one from ``tests/cases/checks``.
      - ``supply_em_derated_ratio``
    * - ``scripts/clock_trunk.py``
      - ``adc_clk`` trunk at least twice the default width, two cuts in every
-       via, current below 60% of the same limit
+       via, current below 60% of the same limit, the spacing of its own rule
+       to every other net
      - ``clock_trunk_width_ratio``, ``clock_trunk_min_cuts``,
-       ``clock_trunk_rms_ratio``
+       ``clock_trunk_rms_ratio``, ``clock_trunk_spacing_ratio``
    * - ``scripts/eco_compare.py``
      - against release 1.0, no component changed and no XOR difference off
        the metal and via layers
@@ -189,12 +190,30 @@ current, so the DC limit at the same derating is the only bound that the kit
 offers, and it errs on the safe side because a conductor tolerates more
 alternating than direct current.
 
+The trunk must also keep the spacing of its non-default rule, read from the
+DEF's ``NONDEFAULTRULES`` section (0.36 um on Metal1 and 0.42 um on Metal2 to
+Metal5 for ``clock_trunk``), to every other net. The script draws every
+wire of the trunk at its rule's width, with half a width past each end, and
+every via from its definition in the DEF or the technology LEF. It draws the
+wires, vias and special wiring of the other nets in the same way, within
+2 um of the trunk plus the largest rule spacing, and reports the smallest
+distance on each layer. The figure is the smallest ratio of that distance to
+the rule's spacing, and it fails below 1.0, or where the rule gives no
+spacing on a layer of the trunk. Cell pins and obstructions are not in the
+DEF's nets, so they are held by the trunk via stage on the database instead.
+
 Until commit ``127ae79`` the script skipped the statement after a ``RECT``
 patch, so the 46.7 um Metal5 run of the trunk was missing from its lengths:
 it reported 18.7 um for 65.4 um. The run has the net's rule, so the width and
 current ratios of release 1.0 were right. The good case now holds a Metal1
 patch before a 100 um Metal2 wire, which the old parser gave to Metal1
 (102 um of Metal1 and 70 um of Metal2, against 2 um and 170 um now).
+
+The cases run from the repository root, each with the same parasitics and
+Liberty::
+
+    python3 scripts/clock_trunk.py --def tests/cases/checks/trunk_crowded.def \
+        --spef tests/cases/checks/trunk.spef --lib tests/cases/checks/trunk_cells.lib
 
 ECO against release 1.0
 -----------------------
@@ -483,8 +502,14 @@ netlists present at the time.
        length fault above), current ratio 0.462 (a single-cut via at a
        buffer pin)
    * - clock trunk, good case
-     - ``trunk_good.def`` with ``trunk.spef`` and ``trunk_cells.lib``
-     - pass, width ratio 2.0, two cuts, current ratio 0.483 (load of 48 fF)
+     - ``trunk_good.def`` with ``trunk.spef`` and ``trunk_cells.lib``, net
+       ``data_0`` on Metal2 0.50 um from the trunk
+     - pass, width ratio 2.0, two cuts, current ratio 0.483 (load of 48 fF),
+       spacing ratio 1.190
+   * - clock trunk, crowded
+     - ``trunk_crowded.def``, the good case with ``data_0`` 0.30 um from the
+       trunk
+     - fail, 0.300 um on Metal2 against 0.420 um, spacing ratio 0.714
    * - clock trunk, default width
      - ``trunk_default_width.def``
      - fail, width ratio 1.0 and current ratio 0.966
@@ -499,6 +524,14 @@ netlists present at the time.
      - final DEF of commit ``1ebd057``, same parasitics
      - pass, width ratio 2.000 on 65.4 um, two cuts in all 10 vias,
        current ratio 0.231
+   * - clock trunk, release 1.0.1
+     - sign-off run's final DEF and typical parasitics
+     - fail, Metal4 landing of the Via4 at the pad 0.305 um from net
+       ``_021_``, spacing ratio 0.726
+   * - clock trunk, trunk via stage with the rule's spacing
+     - ``5_5_trunk.def`` of the stage run on the 1.0.1 ``5_route.odb``, the
+       same parasitics
+     - pass, Metal4 0.465 um from ``_021_``, spacing ratio 1.107
    * - ECO compare, generated cases
      - ``tests/cases/eco/make_cases.py``
      - pass on ``good``, fail on ``base`` and ``moved``

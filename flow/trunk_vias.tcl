@@ -10,6 +10,18 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set trunk [[[$block findInst u_pad_adc_clk] findITerm p2c] getNet]
 
+# TRUNK RULE SPACING
+# Every landing keeps the spacing of the trunk's own rule, which is wider than
+# the LEF's, to every shape of another net on its layer.
+set rule_spacing [dict create]
+foreach layer_rule [[$trunk getNonDefaultRule] getLayerRules] {
+    dict set rule_spacing [[$layer_rule getLayer] getName] [$layer_rule getSpacing]
+}
+if {[dict size $rule_spacing] == 0} {
+    utl::error FLW 535 "the trunk [$trunk getName] has no non-default rule with a spacing"
+}
+puts "Clock trunk [$trunk getName]: rule [[$trunk getNonDefaultRule] getName], spacing [join [lmap {name spacing} $rule_spacing {format "%s %.3f um" $name [expr {$spacing / 1000.0}]}] {, }]"
+
 # TRUNK WIRING
 # Each step of the wire is kept in a list, with the point where it stands, so
 # that every via can be drawn again in place.
@@ -67,10 +79,169 @@ proc box_inside {inner outer} {
     expr {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1}
 }
 
+# NEIGHBOURS OF THE TRUNK
+proc box_distance {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+    set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+    expr {hypot($dx, $dy)}
+}
+
+proc via_layer_boxes {via x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+            lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                               [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return $boxes
+}
+
+# A via shape of the wire iterator is the via's whole box, so its origin is
+# found from the via's own box.
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set bbox [$via getBBox]
+            lappend boxes {*}[via_layer_boxes $via [expr {[$shape xMin] - [$bbox xMin]}] \
+                                  [expr {[$shape yMin] - [$bbox yMin]}]]
+        } else {
+            lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc net_shapes {net} {
+    set boxes [wire_boxes $net]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                lappend boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                continue
+            }
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            set bbox [$via getBBox]
+            lappend boxes {*}[via_layer_boxes $via [expr {[$sbox xMin] - [$bbox xMin]}] [expr {[$sbox yMin] - [$bbox yMin]}]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Every shape of another net, cell pin or obstruction in the window, by layer,
+# as {x0 y0 x1 y1 owner instance}.
+proc neighbour_shapes {block trunk window} {
+    set shapes [dict create]
+    foreach net [$block getNets] {
+        if {$net eq $trunk} {
+            continue
+        }
+        foreach box [net_shapes $net] {
+            set rect [lrange $box 1 4]
+            if {[box_distance $rect $window] == 0} {
+                dict lappend shapes [lindex $box 0] [list {*}$rect "net [$net getName]" {}]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set bbox [$inst getBBox]
+        if {[box_distance [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $window] > 0} {
+            continue
+        }
+        set geometry {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq $trunk} {
+                continue
+            }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend geometry $box "pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        foreach box [[$inst getMaster] getObstructions] {
+            lappend geometry $box "obstruction of [$inst getName]"
+        }
+        set transform [$inst getTransform]
+        foreach {box owner} $geometry {
+            if {[[$box getTechLayer] getType] ne "ROUTING"} {
+                continue
+            }
+            set rect [odb::Rect]
+            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $transform apply $rect
+            set rect [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            if {[box_distance $rect $window] == 0} {
+                dict lappend shapes [[$box getTechLayer] getName] [list {*}$rect $owner [$inst getName]]
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[box_distance $rect $window] == 0} {
+            dict lappend shapes [[$box getTechLayer] getName] [list {*}$rect "placement obstruction" {}]
+        }
+    }
+    return $shapes
+}
+
+# Nearest neighbour of a trunk box, as {distance owner}. A box that lies
+# inside a pin of a trunk cell is not held to that cell's own pins and
+# obstructions, whose spacing the cell layout fixes.
+proc clearance {layer rect} {
+    global neighbours own_pins
+    set exempt {}
+    foreach pin $own_pins {
+        if {[lindex $pin 0] eq $layer && [box_inside $rect [lrange $pin 1 4]]} {
+            lappend exempt [lindex $pin 5]
+        }
+    }
+    set best [list Inf {}]
+    if {[dict exists $neighbours $layer]} {
+        foreach shape [dict get $neighbours $layer] {
+            if {[lindex $shape 5] ne {} && [lindex $shape 5] in $exempt} {
+                continue
+            }
+            set distance [box_distance $rect [lrange $shape 0 3]]
+            if {$distance < [lindex $best 0]} {
+                set best [list $distance [lindex $shape 4]]
+            }
+        }
+    }
+    return $best
+}
+
 # PIN SHAPES
 # A second cut on a cell pin must land inside the pin, so the pin shapes of
 # the trunk's cells are collected per layer.
 set pin_boxes [dict create]
+set own_pins {}
 foreach iterm [$trunk getITerms] {
     set transform [[$iterm getInst] getTransform]
     foreach mpin [[$iterm getMTerm] getMPins] {
@@ -80,9 +251,24 @@ foreach iterm [$trunk getITerms] {
             $transform apply $rect
             dict lappend pin_boxes [[$box getTechLayer] getName] \
                 [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            lappend own_pins [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] \
+                                  [$rect xMax] [$rect yMax] [[$iterm getInst] getName]]
         }
     }
 }
+
+# The window holds every shape that a landing could come within the rule's
+# spacing of, since each landing reaches under a micron from its trunk point.
+set window {Inf Inf -Inf -Inf}
+foreach box [wire_boxes $trunk] {
+    lassign $box name x0 y0 x1 y1
+    lassign $window a0 b0 a1 b1
+    set window [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+}
+set margin [expr {[tcl::mathfunc::max {*}[dict values $rule_spacing]] + 1000}]
+lassign $window x0 y0 x1 y1
+set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+set neighbours [neighbour_shapes $block $trunk $window]
 
 # WIRE DIRECTIONS AT EACH POINT
 # A second cut goes preferably along a trunk wire that leaves the via, so that
@@ -121,7 +307,9 @@ foreach step $steps {
 # The kit's double-cut vias are named by the side of the first cut: DC1L has
 # its second cut to the right of the origin, DC1B above it.
 proc pick_via {cut_layer bottom top x y pin_boxes leaving previous} {
+    global rule_spacing
     set tech [ord::get_db_tech]
+    set crowded {}
     set order {}
     foreach side [concat $previous \
                       [expr {[dict exists $leaving "[$top getName] $x $y"] ? [dict get $leaving "[$top getName] $x $y"] : {}}] \
@@ -162,11 +350,31 @@ proc pick_via {cut_layer bottom top x y pin_boxes leaving previous} {
                 }
             }
         }
+        if {!$fits} {
+            continue
+        }
+
+        # Each landing keeps the rule's spacing to every other net.
+        foreach box [via_layer_boxes $via $x $y] {
+            set rect [lrange $box 1 4]
+            set name [lindex $box 0]
+            if {![dict exists $rule_spacing $name]} {
+                continue
+            }
+            lassign [clearance $name $rect] distance owner
+            if {$distance < [dict get $rule_spacing $name]} {
+                lappend crowded [format "%s %s landing %.3f um from %s" [$via getName] $name [expr {$distance / 1000.0}] $owner]
+                set fits 0
+            }
+        }
         if {$fits} {
             lappend candidates [list $via $side]
         }
     }
     if {$candidates eq {}} {
+        if {$crowded ne {}} {
+            utl::error FLW 536 "no two-cut via at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) on [$cut_layer getName] keeps the trunk rule's spacing: [join $crowded {, }]"
+        }
         utl::error FLW 531 "no two-cut via fits at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) on [$cut_layer getName]"
     }
     return $candidates
@@ -341,6 +549,36 @@ if {$markers > 0} {
     utl::error FLW 533 "$markers router markers after the trunk vias, see $drc_report"
 }
 puts "Clock trunk [$trunk getName]: every via has two or more cuts, $markers router markers"
+
+# TRUNK SPACING AFTER ROUTING
+# The last route may have moved neighbours, so they are read again.
+set neighbours [neighbour_shapes $block $trunk $window]
+set nearest [dict create]
+foreach box [wire_boxes $trunk] {
+    set name [lindex $box 0]
+    lassign [clearance $name [lrange $box 1 4]] distance owner
+    if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 0]} {
+        dict set nearest $name [list $distance $owner]
+    }
+}
+set crowded 0
+foreach name [lsort [dict keys $nearest]] {
+    lassign [dict get $nearest $name] distance owner
+    set spacing [dict get $rule_spacing $name]
+    if {$distance > $margin} {
+        puts [format "Clock trunk %s spacing on %s: over %.3f um, rule %.3f um" \
+                  [$trunk getName] $name [expr {$margin / 1000.0}] [expr {$spacing / 1000.0}]]
+    } else {
+        puts [format "Clock trunk %s spacing on %s: %.3f um to %s, rule %.3f um" \
+                  [$trunk getName] $name [expr {$distance / 1000.0}] $owner [expr {$spacing / 1000.0}]]
+    }
+    if {$distance < $spacing} {
+        incr crowded
+    }
+}
+if {$crowded > 0} {
+    utl::error FLW 537 "the clock trunk is closer to another net than its rule's spacing on $crowded layers"
+}
 
 write_db $trunk_db
 write_def [file rootname $trunk_db].def

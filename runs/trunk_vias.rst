@@ -99,3 +99,80 @@ router's markers, and the router's check does not hold the trunk to its
 rule's spacing, nor does sign-off's. The side along the Metal4 wire would
 keep that landing inside the trunk; it was not tried, because it changes
 the signed-off layout.
+
+Spacing of the trunk rule
+-------------------------
+
+The stage now reads the spacing of the trunk's non-default rule from the
+database (0.36 um on Metal1, 0.42 um on Metal2 to Metal5) and gives a via a
+side only where both landings keep it to every shape of another net: wires,
+vias, special wiring, block pins, cell pins and cell obstructions. A landing
+that lies inside a pin of a trunk buffer is not held to that buffer's own
+pins and obstructions, because the 0.33 um pin leaves it no room. Each
+Metal1 landing there is 0.355 um from the buffer's own obstruction, as in
+release 1.0.1. When no side of a via keeps the spacing, the stage stops with
+``FLW-0536`` and the distance of every side. After the last detailed route
+it measures the trunk's smallest distance to another net on each layer and
+stops with ``FLW-0537`` when one is under the rule.
+
+The stage was run on ``5_route.odb`` of release 1.0.1 with two threads. It
+turned the Via4 at the pad from ``Via4_DC1L`` to ``Via4_DC1T``, so its
+second cut lies along the Metal4 wire. The other nine vias kept their sides.
+
+::
+
+    Trunk via at (320.16, 1600.62): Via4_YX -> Via4_DC1T
+    Clock trunk _012_: every via has two or more cuts, 0 router markers
+    Clock trunk _012_ spacing on Metal1: 1.085 um to pin DECAP_263_35/VDD, rule 0.360 um
+    Clock trunk _012_ spacing on Metal2: over 5.000 um, rule 0.420 um
+    Clock trunk _012_ spacing on Metal3: 1.700 um to pin u_pad_adc_clk/vdd, rule 0.420 um
+    Clock trunk _012_ spacing on Metal4: 0.465 um to net _021_, rule 0.420 um
+    Clock trunk _012_ spacing on Metal5: 1.170 um to net VSS, rule 0.420 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - Release 1.0.1
+     - Stage with the rule's spacing
+   * - Metal1
+     - 0.360
+     - 1.085 (``DECAP_263_35/VDD``)
+     - 1.085
+   * - Metal2
+     - 0.420
+     - 6.635 (``VDD``)
+     - 6.635
+   * - Metal3
+     - 0.420
+     - 1.700 (pad pin ``vdd``)
+     - 1.700
+   * - Metal4
+     - 0.420
+     - 0.305 (``_021_``)
+     - 0.465 (``_021_``)
+   * - Metal5
+     - 0.420
+     - 1.170 (``VSS``)
+     - 1.170
+
+The figures are in um, measured on the databases with the stage's own
+procedure over a window about 20 um around the trunk, wider than the
+stage's 5 um. The input ``5_route.odb`` with its single cuts gives the same
+figures as the new stage. The trunk check on the DEFs agrees on Metal4
+(0.305 um and a spacing ratio of 0.726 for the release, 0.465 um and 1.107
+for the new stage) and does not see cell pins.
+
+``make trunk-vias-case`` is the bad case. ``tests/cases/trunk/crowd_pad_via.tcl``
+adds a 0.2 um Metal4 strap of net ``_021_`` 0.52 um beside the Via4 at the
+pad, 0.32 um from the trunk wire, which the LEF allows. The stage then
+stops::
+
+    [ERROR FLW-0536] no two-cut via at (320.16, 1600.62) on Via4 keeps the trunk
+    rule's spacing: Via4_DC1L Metal4 landing 0.000 um from net _021_, Via4_DC1T
+    Metal4 landing 0.415 um from net _021_, Via4_DC1R Metal4 landing 0.375 um
+    from net _021_, Via4_DC1B Metal4 landing 0.331 um from net _021_
+
+The new layout was not taken through finishing or sign-off here, so its
+timing, DRC and the ECO compare are still open for it.

@@ -28,7 +28,7 @@ def read_text(path, what):
 # TECHNOLOGY LEF
 def read_tech(path):
     """Default width of each routing layer, DC limits, and cut counts of fixed vias."""
-    widths, limits, kinds, via_cuts = {}, {}, {}, {}
+    widths, limits, kinds, via_cuts, via_rects = {}, {}, {}, {}, {}
     layer = via = None
     for line in read_text(path, "the technology LEF").splitlines():
         words = line.split("#")[0].split()
@@ -41,11 +41,15 @@ def read_tech(path):
         elif words[0].upper() == "VIA" and len(words) > 1 and layer is None:
             via = words[1]
             via_cuts[via] = (None, 0)
+            via_rects[via] = []
             via_layer = None
         elif via and words[0] == "LAYER":
             via_layer = words[1].rstrip(";")
-        elif via and words[0] == "RECT" and kinds.get(via_layer) == "CUT":
-            via_cuts[via] = (via_layer, via_cuts[via][1] + 1)
+        elif via and words[0] == "RECT":
+            if kinds.get(via_layer) == "CUT":
+                via_cuts[via] = (via_layer, via_cuts[via][1] + 1)
+            elif kinds.get(via_layer) == "ROUTING":
+                via_rects[via].append((via_layer, *[float(word.rstrip(";")) for word in words[1:5]]))
         elif via and words[0] == "END" and words[1:2] == [via]:
             via = None
         elif layer and words[0] == "TYPE":
@@ -63,7 +67,7 @@ def read_tech(path):
             layer = None
     if not limits:
         fail(f"{path} holds no DCCURRENTDENSITY")
-    return widths, limits, kinds, via_cuts
+    return widths, limits, kinds, via_cuts, via_rects
 
 
 # DEF
@@ -79,15 +83,18 @@ def read_def(path, pad, pin):
         fail(f"{path} has no UNITS line")
     dbu = float(units.group(1))
 
-    rules = {}
+    rules, spacing_rules = {}, {}
     for statement in (def_section(text, "NONDEFAULTRULES") or "").split(";"):
         words = statement.split()
         if len(words) > 1 and words[0] == "-":
-            widths = {}
+            widths, spacings = {}, {}
             for index, word in enumerate(words):
                 if word == "LAYER" and words[index + 2] == "WIDTH":
                     widths[words[index + 1]] = float(words[index + 3]) / dbu
+                    if words[index + 4:index + 5] == ["SPACING"]:
+                        spacings[words[index + 1]] = float(words[index + 5]) / dbu
             rules[words[1]] = widths
+            spacing_rules[words[1]] = spacings
 
     vias = {}
     for statement in (def_section(text, "VIAS") or "").split(";"):
@@ -118,7 +125,7 @@ def read_def(path, pad, pin):
             connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
             index = words.index(")", index) + 1
         if (pad, pin) in connections:
-            return dbu, rules, vias, words[1].replace("\\", ""), connections, words[index:]
+            return dbu, (rules, spacing_rules), vias, words[1].replace("\\", ""), connections, words[index:]
     fail(f"{path}: no net reaches {pad}/{pin}")
 
 
@@ -161,6 +168,158 @@ def routed_pieces(words, dbu, known_vias):
             via_names.append((word, points[-1]))
         index += 1
     return segments, via_names, rule
+
+
+# SPACING TO OTHER NETS
+def def_via_rects(text, dbu, kinds):
+    """Metal rectangles, in database units, of each via that the DEF defines."""
+    rects = {}
+    for statement in (def_section(text, "VIAS") or "").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        numbers = {}
+        for key, count in (("CUTSIZE", 2), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2),
+                           ("ORIGIN", 2), ("OFFSET", 4), ("LAYERS", 3)):
+            if key in words:
+                start = words.index(key) + 1
+                numbers[key] = words[start:start + count]
+        if "LAYERS" in numbers:
+            cut_x, cut_y = (float(word) for word in numbers["CUTSIZE"])
+            space_x, space_y = (float(word) for word in numbers["CUTSPACING"])
+            rows, columns = (int(word) for word in numbers.get("ROWCOL", ["1", "1"]))
+            origin_x, origin_y = (float(word) for word in numbers.get("ORIGIN", ["0", "0"]))
+            offsets = [float(word) for word in numbers.get("OFFSET", ["0"] * 4)]
+            enclosures = [float(word) for word in numbers["ENCLOSURE"]]
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            bottom, top = numbers["LAYERS"][0], numbers["LAYERS"][2]
+            rects[words[1]] = [
+                (layer, origin_x + offset_x - half_x - enclose_x, origin_y + offset_y - half_y - enclose_y,
+                 origin_x + offset_x + half_x + enclose_x, origin_y + offset_y + half_y + enclose_y)
+                for layer, offset_x, offset_y, enclose_x, enclose_y in (
+                    (bottom, offsets[0], offsets[1], enclosures[0], enclosures[1]),
+                    (top, offsets[2], offsets[3], enclosures[2], enclosures[3]))]
+        else:
+            rects[words[1]] = [
+                (words[index + 1], float(words[index + 3]), float(words[index + 4]),
+                 float(words[index + 7]), float(words[index + 8]))
+                for index, word in enumerate(words)
+                if word == "RECT" and kinds.get(words[index + 1]) == "ROUTING"]
+    return rects
+
+
+def routed_shapes(words, widths, via_rects, special):
+    """Metal rectangles (layer, x0, y0, x1, y1) of one net's routing, in database units.
+    A regular wire runs half its width past each end point, a special wire ends flush."""
+    shapes = []
+    layer, width, point = None, 0.0, None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD"):
+            index += 2 if word != "SHIELD" else 3
+            layer, point, tapered = words[index - 1], None, False
+            width = widths(layer, False)
+            if special and index < len(words) and re.fullmatch(r"[\d.]+", words[index]):
+                width = float(words[index])
+                index += 1
+            continue
+        if word in ("TAPER", "TAPERRULE"):
+            width = widths(layer, True)
+        elif word == "VIRTUAL":
+            point = None
+        elif word == "RECT" and special and words[index + 1] != "(":
+            layer = words[index + 1]
+            shapes.append((layer, float(words[index + 3]), float(words[index + 4]),
+                           float(words[index + 7]), float(words[index + 8])))
+            index += 10
+            continue
+        elif word == "RECT" and point:
+            shapes.append((layer, point[0] + float(words[index + 2]), point[1] + float(words[index + 3]),
+                           point[0] + float(words[index + 4]), point[1] + float(words[index + 5])))
+            index += 7
+            continue
+        elif word == "(" and layer:
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            x = point[0] if values[0] == "*" else float(values[0])
+            y = point[1] if values[1] == "*" else float(values[1])
+            extension = 0.0 if special else width / 2
+            if len(values) > 2:
+                extension = float(values[2])
+            if point is not None and (x, y) != point:
+                shapes.append((layer, min(x, point[0]) - (extension if y == point[1] else width / 2),
+                               min(y, point[1]) - (extension if x == point[0] else width / 2),
+                               max(x, point[0]) + (extension if y == point[1] else width / 2),
+                               max(y, point[1]) + (extension if x == point[0] else width / 2)))
+            point = (x, y)
+            index = close + 1
+            continue
+        elif layer and point and word in via_rects:
+            layers = set()
+            for via_layer, x0, y0, x1, y1 in via_rects[word]:
+                shapes.append((via_layer, point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1))
+                layers.add(via_layer)
+            if layer in layers and len(layers) == 2:
+                layer = (layers - {layer}).pop()
+        index += 1
+    return shapes
+
+
+def box_distance(a, b):
+    dx = max(0.0, b[0] - a[2], a[0] - b[2])
+    dy = max(0.0, b[1] - a[3], a[1] - b[3])
+    return math.hypot(dx, dy)
+
+
+def trunk_spacing(text, dbu, net, rule, default_widths, kinds, lef_rects, spacings):
+    """Smallest distance on each layer from the trunk to the wires, vias and
+    special wiring of every other net, in um, with the nearest net."""
+    via_rects = {name: [(layer, *(value * dbu for value in box)) for layer, *box in rects]
+                 for name, rects in lef_rects.items()}
+    via_rects.update(def_via_rects(text, dbu, kinds))
+    trunk_widths = {layer: width * dbu for layer, width in spacings[1].items()}
+
+    def default_width(layer, tapered):
+        if layer not in default_widths:
+            fail(f"layer {layer} has no default width in the technology LEF")
+        return default_widths[layer] * dbu
+
+    def trunk_width(layer, tapered):
+        return default_width(layer, True) if tapered else trunk_widths.get(layer, default_width(layer, True))
+
+    statements = {}
+    for section, special in (("NETS", False), ("SPECIALNETS", True)):
+        for statement in (def_section(text, section) or "").split(";"):
+            words = statement.split()
+            if len(words) > 1 and words[0] == "-":
+                statements.setdefault(words[1].replace("\\", ""), []).append((words, special))
+    trunk = [shape for words, special in statements[net]
+             for shape in routed_shapes(words, trunk_width, via_rects, special)]
+    if not trunk:
+        fail(f"net {net} has no routed shape to measure spacing from")
+    margin = max(spacings[0].values(), default=0.0) * dbu + 2 * dbu
+    window = (min(shape[1] for shape in trunk) - margin, min(shape[2] for shape in trunk) - margin,
+              max(shape[3] for shape in trunk) + margin, max(shape[4] for shape in trunk) + margin)
+
+    nearest = {}
+    for name, parts in statements.items():
+        if name == net:
+            continue
+        for words, special in parts:
+            if not any(word == "(" for word in words):
+                continue
+            for layer, *box in routed_shapes(words, default_width, via_rects, special):
+                if box_distance(box, window) > 0:
+                    continue
+                for trunk_layer, *trunk_box in trunk:
+                    if trunk_layer == layer:
+                        distance = box_distance(box, trunk_box) / dbu
+                        if layer not in nearest or distance < nearest[layer][0]:
+                            nearest[layer] = (distance, name)
+    layers = sorted({shape[0] for shape in trunk}, key=list(kinds).index)
+    return {layer: nearest.get(layer, (math.inf, None)) for layer in layers}, margin / dbu
 
 
 # PARASITICS AND LIBERTY
@@ -248,8 +407,8 @@ def main():
         "RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
         "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist")]
 
-    default_widths, limits, kinds, lef_vias = read_tech(args.tech_lef)
-    dbu, rules, def_vias, net, connections, routing = read_def(args.def_file, args.pad, args.pin)
+    default_widths, limits, kinds, lef_vias, lef_via_rects = read_tech(args.tech_lef)
+    dbu, (rules, spacing_rules), def_vias, net, connections, routing = read_def(args.def_file, args.pad, args.pin)
     segments, via_names, rule = routed_pieces(routing, dbu, set(def_vias) | set(lef_vias))
     if not segments:
         fail(f"net {net} has no routed wire")
@@ -312,6 +471,22 @@ def main():
         else:
             print(f"{layer:10s} {total:9.1f} um, width {low:.2f} times the default, current {high:.3f} of the limit")
 
+    # SPACING
+    spacings = spacing_rules.get(rule, {}) if rule else {}
+    nearest, margin = trunk_spacing(read_text(args.def_file, "the routed DEF"), dbu, net, rule,
+                                    default_widths, kinds, lef_via_rects, (spacings, widths))
+    spacing_ratio = math.inf
+    unruled = []
+    for layer, (distance, neighbour) in nearest.items():
+        if layer not in spacings:
+            unruled.append(layer)
+            continue
+        spacing_ratio = min(spacing_ratio, distance / spacings[layer])
+        if neighbour is None or distance > margin:
+            print(f"{layer:10s} no other net within {margin:.2f} um, rule spacing {spacings[layer]:.3f} um")
+        else:
+            print(f"{layer:10s} spacing {distance:.3f} um to net {neighbour}, rule spacing {spacings[layer]:.3f} um")
+
     fewest_cuts = min((low for layer, (low, high, total) in by_layer.items() if kinds.get(layer) == "CUT"),
                       default=None)
     if fewest_cuts is None:
@@ -319,6 +494,8 @@ def main():
     print(f"FIGURE clock_trunk_width_ratio {width_ratio:.3f}")
     print(f"FIGURE clock_trunk_min_cuts {fewest_cuts}")
     print(f"FIGURE clock_trunk_rms_ratio {current_ratio:.4f}")
+    if spacing_ratio < math.inf:
+        print(f"FIGURE clock_trunk_spacing_ratio {spacing_ratio:.3f}")
     problems = []
     if width_ratio < MIN_WIDTH_RATIO:
         problems.append(f"a wire is {width_ratio:.2f} times the default width, want {MIN_WIDTH_RATIO}")
@@ -326,6 +503,10 @@ def main():
         problems.append(f"a via has {fewest_cuts} cut, want at least {MIN_CUTS}")
     if current_ratio >= LIMIT_SHARE:
         problems.append(f"current reaches {current_ratio:.3f} of the limit, want below {LIMIT_SHARE}")
+    if unruled:
+        problems.append(f"the net's rule gives no spacing on {', '.join(unruled)}")
+    elif spacing_ratio < 1.0:
+        problems.append(f"another net is {spacing_ratio:.3f} times the rule's spacing from the trunk, want at least 1")
     if problems:
         fail("; ".join(problems))
     print("clock_trunk: PASS")

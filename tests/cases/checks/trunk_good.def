@@ -14,12 +14,14 @@ COMPONENTS 3 ;
     - clkbuf_0 sg13g2_buf_16 + PLACED ( 250000 100000 ) N ;
     - clkbuf_1 sg13g2_buf_16 + PLACED ( 250000 200000 ) N ;
 END COMPONENTS
-NETS 1 ;
+NETS 2 ;
     - clk_core ( u_pad_adc_clk p2c ) ( clkbuf_0 A ) ( clkbuf_1 A ) + USE CLOCK
       + ROUTED Metal2 ( 180000 100000 ) ( 250000 * ) Via1_DC1L
       NEW Metal1 ( 250000 100000 ) ( 252000 * )
       NEW Metal1 ( 252000 100000 ) RECT ( -100 -100 100 100 )
       NEW Metal2 ( 250000 100000 ) ( * 200000 ) Via1_DC1L
       + NONDEFAULTRULE clock_double ;
+    - data_0 + USE SIGNAL
+      + ROUTED Metal2 ( 200000 100800 ) ( 240000 * ) ;
 END NETS
 END DESIGN
