@@ -27,7 +27,7 @@ equivalence-final: $(LACEWING_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LACEWING_BUILD)/6_final.v EQUIVALENCE_SUFFIX=_final
 
 .PHONY: equivalence-final synth floorplan place placed timing-placed congestion-placed check-placed check-floorplan picture equivalence flow-ci flow-times \
-	cts route eco trunk-vias timing-cts timing-route timing-eco FORCE
+	cts route eco trunk-vias trunk-vias-case timing-cts timing-route timing-eco FORCE
 
 # CONTENT STAMPS
 # Every stage is redone when the content of its inputs changes, not their
@@ -244,6 +244,23 @@ $(LACEWING_BUILD)/5_5_trunk.odb: $(LACEWING_BUILD)/5_5_trunk.md5
 		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/trunk_vias.tcl \
 		> $(LACEWING_BUILD)/logs/5_5_trunk.log 2>&1 || (tail -20 $(LACEWING_BUILD)/logs/5_5_trunk.log; exit 1)
 	grep -E '^(Trunk via|Clock trunk)' $(LACEWING_BUILD)/logs/5_5_trunk.log
+
+# Bad case of the trunk via stage: a strap of another net beside the Via4 at
+# the pad, which no landing there can clear by the trunk rule's spacing. The
+# stage must stop on it.
+TRUNK_CASE := $(LACEWING_BUILD)/cases/trunk_crowded
+TRUNK_CASE_SOURCE ?= $(LACEWING_BUILD)/5_route.odb
+
+trunk-vias-case:
+	test -f $(TRUNK_CASE_SOURCE) || (echo "trunk via case: $(TRUNK_CASE_SOURCE) is missing"; exit 1)
+	mkdir -p $(TRUNK_CASE)/reports
+	CASE_SOURCE_DB=$(TRUNK_CASE_SOURCE) CASE_DB=$(TRUNK_CASE)/5_route.odb \
+		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) tests/cases/trunk/crowd_pad_via.tcl \
+		> $(TRUNK_CASE)/case.log 2>&1 || (tail -20 $(TRUNK_CASE)/case.log; exit 1)
+	grep '^Trunk case' $(TRUNK_CASE)/case.log
+	! LACEWING_BUILD=$(TRUNK_CASE) TRUNK_ROUTED_DB=$(TRUNK_CASE)/5_route.odb TRUNK_DB=$(TRUNK_CASE)/5_5_trunk.odb \
+		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/trunk_vias.tcl > $(TRUNK_CASE)/5_5_trunk.log 2>&1
+	grep 'FLW-0536' $(TRUNK_CASE)/5_5_trunk.log
 
 # TIMING REPORTS
 # Both modes at both corners, on estimated wires up to the tree and on
