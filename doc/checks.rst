@@ -3,8 +3,8 @@ Own sign-off checks
 
 The sign-off command does not measure four of the chip's targets: current
 density in the supply grid, the clock trunk, the scan chains and unknown
-control outputs after reset. A fifth script holds the metal-only ECO of
-release 1.0.1 to release 1.0. The scripts below cover them. Each one
+control outputs after reset. A fifth script compares the metal-only trunk
+via stage with the database it starts from. The scripts below cover them. Each one
 exits non-zero with a line that starts with its name and ``FAIL`` when a target
 is missed, and also when an input is missing, cannot be parsed or holds
 nothing to judge. Each was seen to pass on a good input and to fail on a bad
@@ -27,10 +27,10 @@ one from ``tests/cases/checks``.
      - ``clock_trunk_width_ratio``, ``clock_trunk_min_cuts``,
        ``clock_trunk_rms_ratio``, ``clock_trunk_spacing_ratio``
    * - ``scripts/eco_compare.py``
-     - against release 1.0, no component changed and no XOR difference off
-       the metal and via layers
-     - ``eco_changed_instances``, ``eco_changed_shapes_base``,
-       ``eco_changed_shapes_metal``
+     - trunk via stage, no component, pin, connection or shape below Metal1
+       changed
+     - ``eco_changed_instances``, ``eco_changed_pins``,
+       ``eco_changed_shapes_base``, ``eco_changed_shapes_metal``
    * - ``tests/scan/run_scan.py`` with ``scan_shift_tb.sv``
      - every chain shifts a flush pattern in exactly its length
      - ``scan_failed_chains``
@@ -215,34 +215,63 @@ Liberty::
     python3 scripts/clock_trunk.py --def tests/cases/checks/trunk_crowded.def \
         --spef tests/cases/checks/trunk.spef --lib tests/cases/checks/trunk_cells.lib
 
-ECO against release 1.0
------------------------
+Trunk via stage against its input
+---------------------------------
 
-``make eco-compare`` checks the trunk via ECO of release 1.0.1, which may
-only change metal. It builds release 1.0 from commit ``80827e5`` in a git
-work tree under ``build/reference_1_0`` (``make eco finish`` there, once),
-and ``scripts/eco_compare.py`` then compares the two layouts. Every component
-of the two final DEFs must keep its master, status, place and orientation,
-and none may be added or removed. KLayout's ``strmxor`` takes the XOR of the
-two GDS files in 400 um tiles, merged across the tiles. Every layer whose GDS
-number the platform's layer map does not give to Metal1 to TopMetal2 or their
-vias must show no difference. The script prints the changed polygons of each
-metal and via layer, fill included.
+The trunk via stage may only change metal. ``make eco-compare`` has the
+router write the stage's input and output databases (``5_route.odb`` and
+``5_5_trunk.odb``) as DEF, and ``scripts/eco_compare.py`` compares the two.
+Fill and fillers are added after the stage, so the final GDS is not
+compared. The check fails when any of the following differs:
 
-The generated cases come from ``tests/cases/eco/make_cases.py``::
+- a component's master, place, orientation, status or attributes, or a
+  component added or removed
+- a pin, with its ports
+- the pins that a net connects
+- the die area, a row or a placement blockage
+- a shape on any layer other than Metal1 to TopMetal2 and their vias
 
-    $PYTHON_EXE tests/cases/eco/make_cases.py build/eco_cases
-    C=build/eco_cases
-    python3 scripts/eco_compare.py --ref-gds $C/reference.gds --gds $C/good.gds \
-        --ref-def $C/reference.def --def $C/good.def
-    python3 scripts/eco_compare.py --ref-gds $C/reference.gds --gds $C/base.gds \
-        --ref-def $C/reference.def --def $C/good.def
-    python3 scripts/eco_compare.py --ref-gds $C/reference.gds --gds $C/good.gds \
-        --ref-def $C/reference.def --def $C/moved.def
+Wires are compared as path segments with their width, rule and extensions,
+and vias as uses at a place. A via use that differs is drawn from its
+definition in the DEF or the technology LEF, so that its landings and cuts
+count on their own layers, and a via defined in neither fails the check. The
+script prints the shapes removed and added on each metal and via layer.
+Shapes are compared as drawn, not merged, so a landing that grows inside a
+cell pin counts as changed although the merged Metal1 stays the same.
 
-The first passes with two changed shapes (Metal2, Via1). The second fails on
-one Activ shape (``layer 1/0 ... differs in 1 shapes``), and the third on one
-moved component.
+The cases come from ``tests/cases/eco/make_cases.py`` and run with ``make
+eco-compare-cases``. The good case turns two vias of a clock net into the
+kit's double-cut vias and adds a jog to a Metal2 wire, and passes with 17
+changed shapes on Metal1 to Metal3 and Via1 to Via2. Each bad case is the
+good case with one fault, and must fail on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Message
+   * - ``moved``
+     - ``u_second`` 0.48 um to the right
+     - ``moved u_second``
+   * - ``flipped``
+     - ``u_second`` at N in place of FS
+     - ``flipped u_second``
+   * - ``remastered``
+     - ``u_first`` as ``sg13g2_buf_2``
+     - ``remastered u_first``
+   * - ``base``
+     - a GatPoly rectangle on net ``VDD``
+     - ``added on GatPoly``
+   * - ``port``
+     - pin ``clk_in`` 0.48 um to the right
+     - ``pin clk_in changed``
+   * - ``rewired``
+     - ``clk_in`` drives ``u_second`` in place of ``u_first``
+     - ``net clk_in connects other pins``
+   * - ``unknown_via``
+     - a via that neither the DEF nor the LEF defines
+     - ``via Via2_DC9X is defined neither in the DEF nor in the LEF``
 
 Floorplan rules
 ---------------
@@ -534,8 +563,13 @@ netlists present at the time.
      - pass, Metal4 0.465 um from ``_021_``, spacing ratio 1.107
    * - ECO compare, generated cases
      - ``tests/cases/eco/make_cases.py``
-     - pass on ``good``, fail on ``base`` and ``moved``
-   * - ECO compare, trunk via stage
+     - pass on ``good``, fail on each of the seven bad cases
+   * - ECO compare, trunk via stage against its input
+     - ``5_route.odb`` and ``5_5_trunk.odb`` of release 1.0.1
+     - pass, 0 components, pins, connections and base shapes changed, 50
+       shapes changed on Metal1 to Metal5 and Via1 to Via4, all at the
+       trunk's 10 vias
+   * - ECO compare against release 1.0, before commit ``b7d5a20``
      - final layout of commit ``1ebd057`` against commit ``80827e5``
      - pass, 0 components changed, 0 shapes off the metal stack, 676
        metal and via polygons changed (the trunk's vias and landings, and
