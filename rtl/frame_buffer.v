@@ -4,6 +4,7 @@ module frame_buffer #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    scan_en,
     input  wire                    mem_quiesce,
     input  wire                    host_phase,
 
@@ -24,7 +25,7 @@ module frame_buffer #(
     input  wire [9:0]              host_address,
     input  wire [31:0]             host_write_data,
 
-    output reg  [32*NUM_BANDS-1:0] read_word,
+    output wire [32*NUM_BANDS-1:0] read_word,
     output wire [10*NUM_BANDS-1:0] write_pointer,
     output wire [NUM_BANDS-1:0]    write_pending,
     output wire [NUM_BANDS-1:0]    live_full
@@ -74,11 +75,45 @@ module frame_buffer #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (band_pair_valid[b]) begin
-                    pair_buffer <= {band_pair_b[16*b +: 16], band_pair_a[16*b +: 16]};
+            // PAIR AND READ CLOCKS
+            // The pair buffer loads only with a pair, and the read register only
+            // in the cycle after an access, when the macro output can move.
+            wire       pair_clock;
+            wire       read_clock;
+            reg        accessed;
+            reg [31:0] read_register;
+
+            clock_gate u_pair_gate (
+                .clk(clk),
+                .enable(band_pair_valid[b]),
+                .test_enable(scan_en),
+                .gclk(pair_clock)
+            );
+
+            always @(posedge pair_clock) begin
+                pair_buffer <= {band_pair_b[16*b +: 16], band_pair_a[16*b +: 16]};
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    accessed <= 1'b0;
+                end else begin
+                    accessed <= macro_enable[b];
                 end
             end
+
+            clock_gate u_read_gate (
+                .clk(clk),
+                .enable(accessed),
+                .test_enable(scan_en),
+                .gclk(read_clock)
+            );
+
+            always @(posedge read_clock) begin
+                read_register <= macro_read_data[32*b +: 32];
+            end
+
+            assign read_word[32*b +: 32] = read_register;
 
             // MACRO PORT
             assign macro_enable[b] = (band_write | engine_here | host_here) & ~mem_quiesce;
@@ -100,10 +135,5 @@ module frame_buffer #(
         .write_data(macro_write_data),
         .read_data(macro_read_data)
     );
-
-    // READ REGISTERS
-    always @(posedge clk) begin
-        read_word <= macro_read_data;
-    end
 
 endmodule

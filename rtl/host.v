@@ -6,6 +6,7 @@ module host #(
     input  wire                     sck,            // spi_sck
     input  wire                     rst_n_pad,
     input  wire                     scan_mode,
+    input  wire                     scan_en,
     input  wire                     core_rst_n,
     input  wire                     spi_cs_n,
     input  wire                     spi_mosi,
@@ -135,6 +136,7 @@ module host #(
         .clk(clk),
         .rst_n(host_rst_n),
         .core_rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cmd_valid(cmd_valid),
         .cmd_we(cmd_we),
         .cmd_first(cmd_first),

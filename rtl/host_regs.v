@@ -5,6 +5,7 @@ module host_regs #(
     input  wire                     clk,
     input  wire                     rst_n,          // host side of the pad reset
     input  wire                     core_rst_n,
+    input  wire                     scan_en,
     // command from the crossing, fields held until done
     input  wire                     cmd_valid,
     input  wire                     cmd_we,
@@ -133,6 +134,27 @@ module host_regs #(
     wire register_write = register_access && cmd_we;
     wire register_read = register_access && !cmd_we;
 
+    // WRITE AND RESPONSE CLOCKS
+    // Registers that only a host write or a command loads run on gated clocks.
+    // Each clock also runs while its reset is asserted, so that a reset held
+    // from power-up loads the reset values in simulation as it does in silicon.
+    wire write_clock;
+    wire response_clock;
+
+    clock_gate u_write_gate (
+        .clk(clk),
+        .enable(register_write || !core_rst_n),
+        .test_enable(scan_en),
+        .gclk(write_clock)
+    );
+
+    clock_gate u_response_gate (
+        .clk(clk),
+        .enable(cmd_valid || !rst_n),
+        .test_enable(scan_en),
+        .gclk(response_clock)
+    );
+
     // STATUS FLAGS
     reg refused_flag;
     reg bad_address_flag;
@@ -176,7 +198,7 @@ module host_regs #(
     end
 
     // FRONT-END REGISTERS
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge write_clock or negedge core_rst_n) begin
         if (!core_rst_n) begin
             nco_freq_a <= 32'd0;
             nco_freq_b <= 32'd0;
@@ -209,14 +231,20 @@ module host_regs #(
 
             always @(posedge clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
-                    hold <= 1'b0;
                     start <= 1'b0;
                     restart <= 1'b0;
-                    target <= 16'd0;
-                    scale <= SCALE_RESET;
                 end else begin
                     start <= control_write && cmd_wdata[1];
                     restart <= control_write && cmd_wdata[2];
+                end
+            end
+
+            always @(posedge write_clock or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    hold <= 1'b0;
+                    target <= 16'd0;
+                    scale <= SCALE_RESET;
+                end else begin
                     if (control_write) begin
                         hold <= cmd_wdata[0];
                     end
@@ -275,7 +303,7 @@ module host_regs #(
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge write_clock or negedge core_rst_n) begin
         if (!core_rst_n) begin
             done_enable <= {NUM_BANDS{1'b0}};
             average_enable <= {NUM_BANDS{1'b0}};
@@ -352,9 +380,15 @@ module host_regs #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             response_valid <= 1'b0;
-            response_data <= 32'd0;
         end else begin
             response_valid <= cmd_valid && !mem_start;
+        end
+    end
+
+    always @(posedge response_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            response_data <= 32'd0;
+        end else begin
             if (register_read) begin
                 response_data <= register_value;
             end else if (cmd_valid) begin

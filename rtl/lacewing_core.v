@@ -76,6 +76,7 @@ module lacewing_core #(
         .sck(sck),
         .rst_n_pad(rst_n),
         .scan_mode(scan_mode),
+        .scan_en(scan_en),
         .core_rst_n(core_rst_n),
         .spi_cs_n(spi_cs_n),
         .spi_mosi(spi_mosi),

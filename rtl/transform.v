@@ -77,7 +77,7 @@ module transform #(
     wire                    host_window;
     wire                    host_write;
     wire [32*NUM_BANDS-1:0] frame_word;
-    reg  [64*NUM_BANDS-1:0] accum_word;
+    wire [64*NUM_BANDS-1:0] accum_word;
     reg  [15:0]             window_word;
 
     transform_host #(
@@ -85,6 +85,7 @@ module transform #(
     ) u_host (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .host_phase(host_phase),
         .mem_quiesce(mem_quiesce),
         .hm_req(hm_req),
@@ -104,6 +105,7 @@ module transform #(
 
     // SEQUENCER
     wire                    busy;
+    wire                    engine_clk;
     wire                    frame_read;
     wire [2:0]              band;
     wire [9:0]              frame_address;
@@ -134,6 +136,7 @@ module transform #(
     wire                    correction_select;
     wire [5:0]              accumulate_shift;
     wire                    restart;
+    wire                    average_active;
     wire                    scale_saturated;
     wire                    result_saturated;
     wire                    cross_saturated;
@@ -144,6 +147,7 @@ module transform #(
         .NUM_BANDS(NUM_BANDS)
     ) u_sequencer (
         .clk(clk),
+        .engine_clk(engine_clk),
         .rst_n(rst_n),
         .go(go),
         .go_band(go_band),
@@ -183,6 +187,7 @@ module transform #(
         .correction_select(correction_select),
         .accumulate_shift(accumulate_shift),
         .restart(restart),
+        .average_active(average_active),
         .scale_saturated(scale_saturated),
         .result_saturated(result_saturated),
         .cross_saturated(cross_saturated),
@@ -191,8 +196,6 @@ module transform #(
     );
 
     // ENGINE CLOCK
-    wire engine_clk;
-
     clock_gate u_engine_gate (
         .clk(clk),
         .enable(busy),
@@ -206,6 +209,7 @@ module transform #(
     ) u_frames (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .mem_quiesce(mem_quiesce),
         .host_phase(host_phase),
         .band_pair_valid(band_pair_valid),
@@ -238,7 +242,27 @@ module transform #(
         .read_data(window_read_data)
     );
 
-    always @(posedge clk) begin
+    // WINDOW READ REGISTER
+    // A macro output moves only after an access, so its register loads only then.
+    reg  window_accessed;
+    wire window_word_clock;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_accessed <= 1'b0;
+        end else begin
+            window_accessed <= window_enable;
+        end
+    end
+
+    clock_gate u_window_word_gate (
+        .clk(clk),
+        .enable(window_accessed),
+        .test_enable(scan_en),
+        .gclk(window_word_clock)
+    );
+
+    always @(posedge window_word_clock) begin
         window_word <= window_read_data;
     end
 
@@ -307,9 +331,36 @@ module transform #(
         .read_data(accum_read_data)
     );
 
-    always @(posedge clk) begin
-        accum_word <= accum_read_data;
+    // ACCUMULATOR READ REGISTERS
+    reg [NUM_BANDS-1:0] accum_accessed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accum_accessed <= {NUM_BANDS{1'b0}};
+        end else begin
+            accum_accessed <= accum_enable;
+        end
     end
+
+    generate
+        for (b = 0; b < NUM_BANDS; b = b + 1) begin : g_accum_word
+            wire       word_clock;
+            reg [63:0] word;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(accum_accessed[b]),
+                .test_enable(scan_en),
+                .gclk(word_clock)
+            );
+
+            always @(posedge word_clock) begin
+                word <= accum_read_data[64*b +: 64];
+            end
+
+            assign accum_word[64*b +: 64] = word;
+        end
+    endgenerate
 
     // DATAPATH
     // Padded to eight bands, so that no band index reads past the vectors.
@@ -369,8 +420,19 @@ module transform #(
         .result_saturated(result_saturated)
     );
 
+    // AVERAGER CLOCK
+    // The averager runs only while an averaging issue is in its pipeline.
+    wire average_clk;
+
+    clock_gate u_average_gate (
+        .clk(clk),
+        .enable(average_active),
+        .test_enable(scan_en),
+        .gclk(average_clk)
+    );
+
     averager u_averager (
-        .clk(engine_clk),
+        .clk(average_clk),
         .bank0_a(bank_a_word[31:0]),
         .bank0_b(bank_b_word[31:0]),
         .bank1_a(bank_a_word[63:32]),

@@ -4,6 +4,7 @@ module transform_host #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    scan_en,
     input  wire                    host_phase,
     input  wire                    mem_quiesce,
 
@@ -59,7 +60,6 @@ module transform_host #(
             source <= 3'd0;
             source_band <= 2'd0;
             hm_ack <= 1'b0;
-            hm_rdata <= 32'd0;
         end else begin
             returning <= {returning[0], issue};
             hm_ack <= returning[1];
@@ -77,15 +77,31 @@ module transform_host #(
                     source <= 3'd0;
                 end
             end
-            if (returning[1]) begin
-                case (source)
-                    3'd1: hm_rdata <= frame_word[32*source_band +: 32];
-                    3'd2: hm_rdata <= accum_word[64*source_band +: 32];
-                    3'd3: hm_rdata <= accum_word[64*source_band + 32 +: 32];
-                    3'd4: hm_rdata <= {16'd0, window_word};
-                    default: hm_rdata <= 32'd0;
-                endcase
-            end
+        end
+    end
+
+    // READ DATA
+    // The clock also runs in reset, so that a reset held from power-up loads zero.
+    wire data_clock;
+
+    clock_gate u_data_gate (
+        .clk(clk),
+        .enable(returning[1] | ~rst_n),
+        .test_enable(scan_en),
+        .gclk(data_clock)
+    );
+
+    always @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            hm_rdata <= 32'd0;
+        end else begin
+            case (source)
+                3'd1: hm_rdata <= frame_word[32*source_band +: 32];
+                3'd2: hm_rdata <= accum_word[64*source_band +: 32];
+                3'd3: hm_rdata <= accum_word[64*source_band + 32 +: 32];
+                3'd4: hm_rdata <= {16'd0, window_word};
+                default: hm_rdata <= 32'd0;
+            endcase
         end
     end
 

@@ -3,6 +3,7 @@ module xform #(
     parameter NUM_BANDS = 4
 ) (
     input  wire                    clk,
+    input  wire                    engine_clk,    // clk gated by busy
     input  wire                    rst_n,
 
     // SCHEDULE
@@ -52,6 +53,7 @@ module xform #(
     output wire                    correction_select,
     output wire [5:0]              accumulate_shift,
     output reg                     restart,
+    output wire                    average_active,
     input  wire                    scale_saturated,
     input  wire                    result_saturated,
     input  wire                    cross_saturated,
@@ -283,7 +285,8 @@ module xform #(
         end
     end
 
-    always @(posedge clk) begin
+    // The index and stage pipes matter only while the engine is busy.
+    always @(posedge engine_clk) begin
         index_pipe[1] <= issue_index;
         stage_pipe[1] <= stage;
         bank_pipe[1] <= {q_point_bank, p_point_bank};
@@ -309,11 +312,12 @@ module xform #(
     assign average_select = average_valid[3] | average_valid[8];
     assign correction_select = average_valid[8];
     assign accumulate_shift = scale[21:16];
+    assign average_active = average_issue | (|average_valid);
 
     reg [7:0] twiddle_step;
     wire [7:0] power_2 = twiddle_power(index_pipe[2][7:0], stage_pipe[2]);
 
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (stage_valid[2]) begin
             twiddle_exponent <= {2'd0, power_2};
             twiddle_step <= power_2;

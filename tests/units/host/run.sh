@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../../.."
 out=build/host/unit
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sources="rtl/host.v rtl/spi_slave.v rtl/host_crossing.v rtl/host_regs.v rtl/host_access.v
-         rtl/core_reset.v rtl/reset_sync.v rtl/reset_mux.v rtl/sync_2ff.v
+         rtl/core_reset.v rtl/reset_sync.v rtl/reset_mux.v rtl/sync_2ff.v rtl/clock_gate.v
          $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 mkdir -p "$out"
 
