@@ -100,6 +100,44 @@ rule's spacing, nor does sign-off's. The side along the Metal4 wire would
 keep that landing inside the trunk; it was not tried, because it changes
 the signed-off layout.
 
+ECO compare against the stage's input
+-------------------------------------
+
+From commit ``b7d5a20`` the ECO compare holds the stage against its own input
+instead of a rebuild of release 1.0, because the next release is laid out
+anew (Own sign-off checks, Trunk via stage against its input). It reads DEFs
+written from ``5_route.odb`` and ``5_5_trunk.odb``, so fill is not in it.
+``make eco-compare`` on the databases of release 1.0.1 passed in 38 s. All
+183,825 components, 45 pins and 46,484 nets were unchanged, no shape off the
+metal stack differed, and every wire was the same. Only the ten trunk vias
+of net ``_012_`` changed, all within (320.0, 1592.9) to (368.2, 1608.3) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes removed
+     - Shapes added
+   * - Metal1, Via1
+     - 3, 0
+     - 3, 3
+   * - Metal2, Via2
+     - 5, 0
+     - 5, 2
+   * - Metal3, Via3
+     - 5, 0
+     - 5, 3
+   * - Metal4, Via4
+     - 5, 0
+     - 5, 2
+   * - Metal5
+     - 2
+     - 2
+
+The first cut of each via stays in place, so the cut layers only gain. The
+three Metal1 landings grow inside the buffer pins, which is why the XOR
+against release 1.0 found no Metal1 difference.
+
 Spacing of the trunk rule
 -------------------------
 
