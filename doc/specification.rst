@@ -1058,6 +1058,20 @@ wire. The average
 charging current C V f is about 20 times smaller and would understate the
 heating.
 
+Workload power
+--------------
+
+The power of the peak workload is taken over the busy stretch of the
+``workload`` testbench run, from the first interval in which every unit is
+busy to the end of the run, by sign-off's power check at the typical corner
+with the routed parasitics. It must not exceed 52.0 mW (the goal
+``power_mw`` in ``signoff/lacewing.toml``). The pads draw 17.9 mW of it into
+the board's 8 pF loads, which the pinout and the interface fix, so the core,
+its clock tree and the SRAMs are held to 34.1 mW. Registers that load only on
+a strobe run on gated clocks behind the ``clock_gate`` wrapper, and each SRAM
+port asserts its read and write enables only with its memory enable. The grid
+keeps the design value of 60 mW above.
+
 Grid as built
 -------------
 

@@ -129,6 +129,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched by the layout flow; in functional mode the muxes pass the stream"
 
+# PEAK WORKLOAD POWER
+# Specification, section Power grid, Workload power: at most 52.0 mW over the
+# workload's busy stretch, of which the pads draw 17.9 mW.
+[[goal]]
+figure = "power_mw"
+max = 52.0
+
 # METAL-ONLY ECO
 # The trunk via stage starts from the ECO's routed database. Wires and vias on
 # Metal1 to Metal5 may change, the contacts and the top metals of the grid may not.
