@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LACEWING_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source flow/cut_resistance.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 # BEFORE

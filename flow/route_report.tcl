@@ -11,57 +11,6 @@ define_corners slow fast
 read_db $build/$stage.odb
 set routed [expr {![string match 4_* $stage]}]
 
-# CUT RESISTANCE
-# The database's cut layers carry the estimate values of setRC.tcl, 2 ohm for
-# a Via1 cut against the LEF's 20 and a thousandth of that once the script is
-# sourced again, and the extraction takes each via's resistance from them. The
-# technology LEF's values are put back before a routed stage is extracted.
-if {$routed} {
-    set tech [ord::get_db_tech]
-    set lef [open $platform/lef/sg13g2_tech.lef]
-    set layer ""
-    set cuts {}
-    foreach line [split [read $lef] \n] {
-        set line [string trim $line]
-        if {[regexp {^LAYER (\S+)$} $line -> layer]} {
-            set cut 0
-        } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-            [$tech findLayer $layer] setResistance $ohms
-            lappend cuts $layer $ohms
-        } elseif {[string match "END *" $line]} {
-            set layer ""
-        }
-    }
-    close $lef
-    if {[llength $cuts] == 0} {
-        utl::error FLW 541 "no cut layer resistance in $platform/lef/sg13g2_tech.lef"
-    }
-    puts "cut resistance $cuts"
-}
-
-# ROUTED PARASITICS
-# Extracted in this session before any Liberty is read, since with the pad
-# library loaded the pad pins' capacitance goes into the SPEF as well. The
-# slow and fast copies scale the capacitance by 1.12 and 0.88.
-if {$routed} {
-    set spef [file rootname $::env(TIMING_SPEF)]_cuts
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef.spef
-    set nominal [open $spef.spef]
-    set text [read $nominal]
-    close $nominal
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-            utl::error FLW 542 "no *C_UNIT 1 PF line in $spef.spef"
-        }
-        set copy [open ${spef}_$corner.spef w]
-        puts -nonewline $copy $scaled
-        close $copy
-    }
-}
-
 # LIBRARIES AND CONSTRAINTS
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -77,10 +26,11 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # PARASITICS
-# Routed stages read their extraction, earlier ones are estimated from the placement.
+# Routed stages read the corner copies that flow/extract.tcl wrote, with the
+# technology LEF's cut resistance. Earlier ones are estimated from the placement.
 if {$routed} {
     foreach corner {slow fast} {
-        read_spef -corner $corner ${spef}_$corner.spef
+        read_spef -corner $corner [file rootname $::env(TIMING_SPEF)]_$corner.spef
     }
 } else {
     estimate_parasitics -placement
