@@ -27,7 +27,7 @@ equivalence-final: $(LACEWING_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LACEWING_BUILD)/6_final.v EQUIVALENCE_SUFFIX=_final
 
 .PHONY: equivalence-final synth floorplan place placed timing-placed congestion-placed check-placed check-floorplan picture equivalence flow-ci flow-times \
-	cts route eco trunk-vias trunk-vias-case timing-cts timing-route timing-eco FORCE
+	cts route eco trunk-vias trunk-vias-case timing-cts timing-route timing-eco timing-trunk timing-final timing-routed-table FORCE
 
 # CONTENT STAMPS
 # Every stage is redone when the content of its inputs changes, not their
@@ -190,7 +190,8 @@ CTS_INPUTS := $(LACEWING_BUILD)/3_place.odb $(LACEWING_BUILD)/3_place.sdc flow/c
 ROUTE_INPUTS := $(LACEWING_BUILD)/4_cts.odb flow/config.mk flow/route_layers.tcl flow/route_decap.tcl \
 	$(LACEWING_SDC)
 TRUNK_VIA_INPUTS := $(LACEWING_BUILD)/5_route.odb flow/trunk_vias.tcl
-ECO_INPUTS := $(LACEWING_BUILD)/5_2_route.odb flow/config.mk flow/eco.tcl flow/extract.tcl flow/trunk_width.tcl tools/eco_repair.tcl \
+ECO_INPUTS := $(LACEWING_BUILD)/5_2_route.odb flow/config.mk flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl \
+	flow/trunk_width.tcl tools/eco_repair.tcl \
 	$(LACEWING_SDC)
 
 # CLOCK TREE
@@ -265,17 +266,40 @@ trunk-vias-case:
 # TIMING REPORTS
 # Both modes at both corners, on estimated wires up to the tree and on
 # extracted ones after routing.
-timing-cts timing-route timing-eco: timing-%:
+TIMING_THREADS := 4
+
+timing-cts timing-route timing-eco timing-trunk timing-final: timing-%:
 	@mkdir -p $(LACEWING_BUILD)/reports
-	@stage=$$(case $* in cts) echo 4_cts;; route) echo 5_2_route;; eco) echo 5_route;; esac); \
+	@stage=$$(case $* in cts) echo 4_cts;; route) echo 5_2_route;; eco) echo 5_route;; trunk) echo 5_5_trunk;; final) echo 6_final;; esac); \
 	spef=$(LACEWING_BUILD)/reports/timing_$$stage.spef; \
 	if [ $* != cts ]; then \
 		EXTRACT_DB=$(LACEWING_BUILD)/$$stage.odb EXTRACT_SPEF=$$spef \
-			$(ROUTER) -exit -no_init -threads 4 flow/extract.tcl > $$spef.log 2>&1 || { tail -20 $$spef.log; exit 1; }; \
+			$(ROUTER) -exit -no_init -threads $(TIMING_THREADS) flow/extract.tcl > $$spef.log 2>&1 || { tail -20 $$spef.log; exit 1; }; \
+		grep -E '^cut resistance' $$spef.log; \
 	fi; \
 	for mode in func shift; do \
 		log=$(LACEWING_BUILD)/reports/timing_$*_$$mode.log; \
 		LACEWING_BUILD=$(LACEWING_BUILD) TIMING_STAGE=$$stage TIMING_MODE=$$mode TIMING_SPEF=$$spef PDK_ROOT=$(PDK_ROOT) \
-			$(ROUTER) -exit -no_init -threads 4 flow/route_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			$(ROUTER) -exit -no_init -threads $(TIMING_THREADS) flow/route_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep -E '^(MODE|setup|hold|tns|lead|skew|slew|cap|fanout)' $$log; \
 	done
+
+# ROUTED TIMING AGAINST SIGN-OFF
+# Func mode on every routed stage, each extracted afresh, beside sign-off's
+# figures of the final layout. It stops when the sign-off report is of another
+# 6_final.def. The table is written as reStructuredText for the run records.
+ROUTED_STAGES := 5_2_route 5_route 5_5_trunk 6_final
+SIGNOFF_REPORT ?= build/signoff/lacewing/report.json
+
+timing-routed-table:
+	@mkdir -p $(LACEWING_BUILD)/reports
+	@for stage in $(ROUTED_STAGES); do \
+		spef=$(LACEWING_BUILD)/reports/routed_$$stage.spef; \
+		log=$(LACEWING_BUILD)/reports/routed_$${stage}_func.log; \
+		EXTRACT_DB=$(LACEWING_BUILD)/$$stage.odb EXTRACT_SPEF=$$spef \
+			$(ROUTER) -exit -no_init -threads $(TIMING_THREADS) flow/extract.tcl > $$spef.log 2>&1 || { tail -20 $$spef.log; exit 1; }; \
+		LACEWING_BUILD=$(LACEWING_BUILD) TIMING_STAGE=$$stage TIMING_MODE=func TIMING_SPEF=$$spef PDK_ROOT=$(PDK_ROOT) \
+			$(ROUTER) -exit -no_init -threads $(TIMING_THREADS) flow/route_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	tclsh flow/routed_table.tcl $(LACEWING_BUILD) $(SIGNOFF_REPORT) $(ROUTED_STAGES) > $(LACEWING_BUILD)/reports/routed_table.rst
+	cat $(LACEWING_BUILD)/reports/routed_table.rst
