@@ -170,11 +170,162 @@ Open
   6.6 ns chain of 31 buffers and a mux, with no clock on it) 132 ps short of
   sign-off. Before the change it was 90 ps short, because the missing via
   resistance hid part of it.
-- The ECO still repairs on the low via resistance. ``flow/extract.tcl`` and
-  the repair loop's own extraction both run in sessions that have sourced
-  ``setRC.tcl``. The
-  LEF's cut values belong there too, but that rebuilds the ECO and needs a new
-  sign-off run, and neither was done here.
+- The ECO still repaired on the low via resistance. The section below
+  closes this.
 - The failing LEF for FLW-0541 was a scratch copy, not a case under
-  ``tests/cases``. The run table was not updated.
+  ``tests/cases``. The LEF reading has since moved into
+  ``flow/cut_resistance.tcl``, which keeps that code. The run table was not updated.
 - Only the slack check of sign-off was run. No layout stage was run again.
+
+ECO on the LEF's cut resistance
+-------------------------------
+
+The ECO's repair read the same low via resistance. ``flow/extract.tcl`` wrote
+``5_2_route.spef`` after sourcing ``setRC.tcl``, and ``flow/eco.tcl`` sourced
+it once more before the repair, whose own extraction then saw 0.002 ohm on a
+Via1 cut. Every routed stage now sets the cut layers through one script,
+``flow/cut_resistance.tcl``. It takes each cut layer's resistance from the
+database's single-cut vias, which keep the technology LEF's ``RESISTANCE``
+(Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). Cont keeps its 22 ohm,
+which ``setRC.tcl`` never changes. The script must be sourced after
+``setRC.tcl``:
+
+- ``flow/extract.tcl`` sources it in place of ``setRC.tcl``, so the ECO's
+  input SPEF and the timing reports' SPEF come from the same extraction.
+- ``flow/eco.tcl`` sources it right after ``setRC.tcl``, so the repair's own
+  extraction uses it in every round. The cut values are written into
+  ``5_route.odb`` (read back as 20 ohm on Via1) and so reach the trunk via and
+  final stages.
+- ``flow/route_report.tcl`` no longer extracts by itself. It reads the corner
+  copies of the SPEF that ``flow/extract.tcl`` writes.
+
+The script stops with FLW-0541 when no single-cut via has a resistance, and
+with FLW-0543 when two single-cut vias of one layer disagree. Both were seen
+in a scratch session that zeroed or changed the vias' resistance. The trunk
+via stage (``flow/trunk_vias.tcl``) reports no timing and needs no change. The
+hand-off SPEF (``flow/views.tcl``) is extracted from LEF and DEF in OpenROAD,
+where the cut layers already hold the LEF's values.
+
+Routed stages against sign-off
+------------------------------
+
+``make timing-routed-table`` extracts each routed stage with
+``flow/extract.tcl``, runs ``flow/route_report.tcl`` in func mode and sets the
+worst slacks beside sign-off's figures from its ``report.json``. It stops when
+that report is of another ``6_final.def`` than the build's. The table below is
+of release 1.0.1 (the build's own databases, nothing rebuilt), in ns:
+
+.. list-table:: Func mode, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Flow setup
+     - Sign-off setup
+     - Difference
+     - Flow hold
+     - Sign-off hold
+     - Difference
+   * - ``5_2_route``
+     - +0.966
+     - +0.467
+     - +0.499
+     - +0.173
+     - +0.328
+     - -0.155
+   * - ``5_route``
+     - +0.454
+     - +0.467
+     - -0.013
+     - +0.348
+     - +0.328
+     - +0.020
+   * - ``5_5_trunk``
+     - +0.454
+     - +0.467
+     - -0.013
+     - +0.349
+     - +0.328
+     - +0.021
+   * - ``6_final``
+     - +0.454
+     - +0.467
+     - -0.013
+     - +0.349
+     - +0.328
+     - +0.021
+
+At the fast corner the three stages after the ECO read setup +3.305 and hold
++0.117 ns, against sign-off's +3.310 and +0.115 ns. Sign-off's typical corner
+(hold +0.214 ns) has no counterpart in the flow. ``5_2_route`` is the layout
+before the ECO's hold buffers and resized cells, so its distance from the
+final layout's sign-off is expected and is no extraction error. The stages
+after the ECO lie within 21 ps of sign-off and equal the figures of the
+earlier fix above, so ``flow/extract.tcl`` now gives the same parasitics as
+the report session's own extraction did.
+
+ECO repair on the new extraction
+--------------------------------
+
+The ECO stage was run once on a copy of release 1.0.1's ``5_2_route.odb``
+(``make eco`` with three threads, about 20 s). The result was reported with
+``make timing-eco``, and with ``make timing-trunk`` after ``make trunk-vias``.
+Figures in ns, from ``5_4_eco.log`` of each run and from the reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 1.0.1
+     - New extraction
+   * - ECO before, setup slow and hold fast (read SPEF)
+     - +0.933, +0.107
+     - +0.966, +0.099
+   * - repair's first extraction, setup and hold
+     - +0.064, -0.083
+     - -0.027, -0.148
+   * - setup repair
+     - none
+     - 1 cell resized (``spi_miso``)
+   * - hold repair
+     - 1 endpoint, 90 buffers, 2 resized
+     - 2 endpoints, 95 buffers, 1 resized
+   * - round 1 kept, setup and hold
+     - +0.060, +0.124
+     - +0.306, +0.116
+   * - round 2
+     - no change
+     - no change
+   * - antenna diodes, fillers
+     - 1, 18,205
+     - 0, 18,201
+   * - pins at or over limits
+     - 109
+     - 109
+   * - report on ``5_route``, setup and hold, slow
+     - +0.454, +0.348
+     - +0.640, +0.348
+   * - report on ``5_route``, setup and hold, fast
+     - +3.305, +0.117
+     - +3.388, +0.117
+
+The worst hold endpoint before repair is the ``SCD`` pin of ``miso_reg`` in
+both runs, 65 ps worse once the vias count. The repair added five more hold
+buffers and ended with the same slow-corner hold in the fresh report. The
+detailed routes and the trunk route ended with no violation, and the antenna
+checks found none. ``5_5_trunk`` of the copy reads the same as its
+``5_route``, within 1 ps.
+
+Still open
+----------
+
+- No sign-off was run on the new ECO's layout, so its figures are the flow's
+  alone. The table is to be regenerated with ``make timing-routed-table`` on
+  the next layout, once sign-off has read it.
+- The repair's working parasitics read setup at ``spi_miso`` 0.33 ns below
+  the fresh report of the same database (+0.306 against +0.640), and the old
+  run shows a like gap. The repair runs with the pad library loaded, where
+  the extraction also writes each pad pin's capacitance. This was not traced.
+- The 20 ps of slow-corner hold above sign-off, from the extraction's
+  capacitance, remains. The repair's hold margin of 0.05 ns covers it.
+- The bad inputs for FLW-0541 and FLW-0543 were scratch sessions, not cases
+  under ``tests/cases``.
