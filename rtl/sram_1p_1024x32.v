@@ -11,8 +11,8 @@ module sram_1p_1024x32 (
     RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
         .A_CLK(clk),
         .A_MEN(enable),
-        .A_WEN(enable & write),
-        .A_REN(enable & ~write),
+        .A_WEN(write),
+        .A_REN(~write),
         .A_ADDR(address),
         .A_DIN(write_data),
         .A_DLY(1'b1),
