@@ -10,6 +10,7 @@ module host_tb;
     reg  sck = 1'b0;
     reg  rst_n = 1'b1;
     reg  scan_mode = 1'b0;
+    reg  scan_en = 1'b0;
     reg  spi_cs_n = 1'b0;
     reg  spi_mosi = 1'b0;
     wire spi_miso;
@@ -64,6 +65,7 @@ module host_tb;
         .sck(sck),
         .rst_n_pad(rst_n),
         .scan_mode(scan_mode),
+        .scan_en(scan_en),
         .core_rst_n(core_rst_n),
         .spi_cs_n(spi_cs_n),
         .spi_mosi(spi_mosi),
@@ -286,6 +288,79 @@ module host_tb;
         end
     endtask
 
+    // WRITABLE CORE REGISTERS
+    reg [14:0] writable_address [0:15];
+    reg [31:0] writable_bits [0:15];
+    reg [31:0] written [0:15];
+
+    // Every writable core register keeps its value over writes to the others.
+    // Each pass writes all of them and then reads all back. The second pass
+    // runs in reverse order with complemented values, so a write enable stuck
+    // high on any register leaves it with another register's value in one pass.
+    task check_writable_registers;
+        integer pass;
+        integer step;
+        integer entry;
+        reg [31:0] value;
+        begin
+            writable_address[0] = 15'h0004;
+            writable_bits[0] = 32'h8F0F_0F0F;
+            for (entry = 1; entry < 4; entry = entry + 1) begin
+                writable_address[entry] = 15'h0007 + entry;
+                writable_bits[entry] = 32'hFFFF_FFFF;
+            end
+            for (entry = 0; entry < NUM_BANDS; entry = entry + 1) begin
+                writable_address[4 + 3 * entry] = 15'h0010 + 4 * entry;
+                writable_bits[4 + 3 * entry] = 32'h0000_0001;
+                writable_address[5 + 3 * entry] = 15'h0011 + 4 * entry;
+                writable_bits[5 + 3 * entry] = 32'h0000_FFFF;
+                writable_address[6 + 3 * entry] = 15'h0012 + 4 * entry;
+                writable_bits[6 + 3 * entry] = 32'hFFFF_FFFF;
+            end
+            for (pass = 0; pass < 2; pass = pass + 1) begin
+                // Only the bits that a register keeps are written, so no START or RESTART goes out.
+                for (step = 0; step < 16; step = step + 1) begin
+                    entry = pass ? 15 - step : step;
+                    written[entry] = (32'h1000_0001 * (entry + 1)) ^ {32{pass[0]}};
+                    written[entry] = written[entry] & writable_bits[entry];
+                    write_register(writable_address[entry], written[entry]);
+                end
+                for (entry = 0; entry < 16; entry = entry + 1) begin
+                    read_register(writable_address[entry], value);
+                    if (value != written[entry]) begin
+                        $display("register 0x%04h read 0x%08h after pass %0d, written 0x%08h",
+                                 writable_address[entry], value, pass, written[entry]);
+                    end
+                    check(value == written[entry], "register kept over writes to the others");
+                end
+            end
+            check(band_scale[31:0] == written[6] && band_target[15:0] == written[5][15:0],
+                  "band 0 outputs kept over writes to the others");
+        end
+    endtask
+
+    // A write that waits for the port when the core reset comes is dropped as a
+    // read is. It sets REFUSED and, unlike a read, never LATE_READ.
+    task check_dropped_write;
+        integer aborts_before;
+        reg [31:0] value;
+        begin
+            extra_latency = 400;
+            aborts_before = aborts;
+            write_register(15'h1040, 32'h0000_0099);
+            write_register(15'h0001, 32'h0000_0001);
+            extra_latency = 0;
+            settle;
+            check(aborts == aborts_before + 1 && hm_req == 1'b0, "waiting write dropped at core reset");
+            read_register(15'h0002, value);
+            check(value == 32'h0000_0003, "REFUSED after the dropped write");
+            write_register(15'h0002, 32'h0000_0002);
+            write_register(15'h0001, 32'h0000_0000);
+            read_register(15'h0002, value);
+            check(value == 32'd0, "STATUS clean after the dropped write");
+        end
+    endtask
+
     integer index;
     integer trial;
     integer late_words;
@@ -357,6 +432,11 @@ module host_tb;
         settle;
         check(start_pulses == 1 && restart_pulses == 1, "START and RESTART pulses");
         check(band_hold == 4'b0010, "hold kept through START");
+
+        check_writable_registers;
+
+        // The interrupt checks below start with every source masked.
+        write_register(15'h0004, 32'd0);
 
         // MEMORY ACCESS
         write_words[0] = 32'h1111_0001;
@@ -578,6 +658,8 @@ module host_tb;
         write_register(15'h0001, 32'h0000_0000);
         read_register(15'h0002, value);
         check(value == 32'd0, "STATUS clean again");
+
+        check_dropped_write;
 
         // PAD RESET IN MID-FRAME
         write_register(15'h000A, 32'h0000_0123);

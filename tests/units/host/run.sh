@@ -1,26 +1,104 @@
 #!/bin/sh
 set -eu
 cd "$(dirname "$0")/../../.."
-out=build/host/unit
+out=${HOST_BUILD:-build/host/unit}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sources="rtl/host.v rtl/spi_slave.v rtl/host_crossing.v rtl/host_regs.v rtl/host_access.v
-         rtl/core_reset.v rtl/reset_sync.v rtl/reset_mux.v rtl/sync_2ff.v rtl/clock_gate.v
-         $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
-mkdir -p "$out"
+modules="host spi_slave host_crossing host_regs host_access core_reset reset_sync reset_mux sync_2ff clock_gate"
 
-# The kit's cell models carry specify blocks that both simulators report and skip.
-iverilog -g2012 -o "$out/host_tb.vvp" -s host_tb tests/units/host/host_tb.sv $sources 2>"$out/icarus.log" || {
-    grep -v sorry "$out/icarus.log"
-    exit 1
+# Builds host_tb from the RTL in $1 into $2 and runs it in Icarus and in Verilator from four starts.
+# Returns 0 when every run passes, 1 when every run fails and 2 when a build fails, a run gives no
+# verdict or the runs disagree.
+simulate() {
+    sources=""
+    for module in $modules; do
+        sources="$sources $1/$module.v"
+    done
+    sources="$sources $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+    mkdir -p "$2"
+    passed=0
+    failed=0
+    other=0
+
+    # The kit's cell models carry specify blocks that both simulators report and skip.
+    if ! iverilog -g2012 -o "$2/host_tb.vvp" -s host_tb tests/units/host/host_tb.sv $sources 2>"$2/icarus.log"; then
+        grep -v sorry "$2/icarus.log"
+        return 2
+    fi
+    vvp -n "$2/host_tb.vvp" >"$2/icarus_run.log" 2>&1 || true
+    cat "$2/icarus_run.log"
+    tally icarus "$2/icarus_run.log"
+
+    # Large functions stay whole, because Verilator 5.046 can split the stimulus away from
+    # the declaration of a fork's join state and then fails to compile it.
+    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+            --output-split-cfuncs 0 --top-module host_tb -Mdir "$2/verilator" tests/units/host/host_tb.sv $sources >"$2/verilator.log" 2>&1; then
+        tail -20 "$2/verilator.log"
+        return 2
+    fi
+    number=0
+    for start in "+verilator+rand+reset+0" "+verilator+rand+reset+1" \
+                 "+verilator+rand+reset+2 +verilator+seed+1" "+verilator+rand+reset+2 +verilator+seed+2"; do
+        number=$((number + 1))
+        "$2/verilator/Vhost_tb" $start >"$2/verilator_run$number.log" 2>&1 || true
+        tally "$start" "$2/verilator_run$number.log"
+    done
+
+    if [ $other -gt 0 ] || { [ $passed -gt 0 ] && [ $failed -gt 0 ]; }; then
+        return 2
+    fi
+    [ $failed -eq 0 ] || return 1
 }
-vvp -n "$out/host_tb.vvp" | tee "$out/icarus_run.log"
-grep -q "HOST UNIT PASS" "$out/icarus_run.log"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    --top-module host_tb -Mdir "$out/verilator" tests/units/host/host_tb.sv $sources >"$out/verilator.log" 2>&1
-for start in "+verilator+rand+reset+0" "+verilator+rand+reset+1" \
-             "+verilator+rand+reset+2 +verilator+seed+1" "+verilator+rand+reset+2 +verilator+seed+2"; do
-    "$out/verilator/Vhost_tb" $start >"$out/verilator_run.log"
-    echo "$start: $(grep "HOST UNIT" "$out/verilator_run.log")"
-    grep -q "HOST UNIT PASS" "$out/verilator_run.log"
+# Counts one run's verdict: its name, then its log.
+tally() {
+    if grep -q "HOST UNIT PASS" "$2"; then
+        passed=$((passed + 1))
+        echo "$1: HOST UNIT PASS"
+    elif grep -q "HOST UNIT FAIL" "$2"; then
+        failed=$((failed + 1))
+        echo "$1: $(grep "HOST UNIT FAIL" "$2")"
+    else
+        other=$((other + 1))
+        echo "$1: no verdict"
+        tail -5 "$2"
+    fi
+}
+
+# DESIGN
+if [ $# -eq 0 ]; then
+    simulate rtl "$out"
+    exit $?
+fi
+
+# BAD CASES
+# Each sed script is applied to a copy of the file that its name gives, and every run must fail.
+status=0
+for case in "$@"; do
+    name=$(basename "$case" .sed)
+    target=$(echo "$name" | cut -d. -f1)
+    rm -rf "${out:?}/$name"
+    mkdir -p "$out/$name/src"
+    echo "case $name"
+    for module in $modules; do
+        cp "rtl/$module.v" "$out/$name/src"
+    done
+    if [ ! -f "$out/$name/src/$target.v" ]; then
+        echo "case $name: $target.v is not a source of the unit test"
+        status=1
+        continue
+    fi
+    sed -i -f "$case" "$out/$name/src/$target.v"
+    if cmp -s "$out/$name/src/$target.v" "rtl/$target.v"; then
+        echo "case $name: the script changes nothing in $target.v"
+        status=1
+        continue
+    fi
+    result=0
+    simulate "$out/$name/src" "$out/$name" || result=$?
+    case $result in
+        1) echo "case $name: failed in every run, as it should" ;;
+        0) echo "case $name: every run passed, the change was not seen"; status=1 ;;
+        *) echo "case $name: a build failed, a run gave no verdict or the runs disagree"; status=1 ;;
+    esac
 done
+exit $status

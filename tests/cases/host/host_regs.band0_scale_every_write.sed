@@ -1,0 +1,1 @@
+s/^                    if (scale_write) begin$/                    if (scale_write || band == 0) begin/
