@@ -477,7 +477,10 @@ Mutants
 The sign-off mutant check (``signoff run signoff/lacewing.toml --only mutants
 --out build/signoff/mutants_m -j 4``) left three survivors at commit
 ``267528b``, with 28 of 30 caught over all modules and 19 of 20 in control
-logic. The bars are 26 of 30 and 14 of 20.
+logic. The bars are 26 of 30 and 14 of 20. The clock gates of release 1.1
+(commit ``7386f0d``) changed the draw. On that RTL the check (``--only
+mutants,coverage -j 4``) caught 29 of 30 and 18 of 20 and left survivors 32,
+92 and 105. The table holds the survivors of both runs.
 
 .. list-table::
    :header-rows: 1
@@ -506,10 +509,33 @@ logic. The bars are 26 of 30 and 14 of 20.
        restart pass adds 1 to the frame count instead of setting it to 1
      - The count is 0 whenever a restart pass ends, so both give 1.
      - Proofs below, for functional mode. No run can catch it.
+   * - 32
+     - ``host_access.v``, ``hm_ack`` inverted in the term ``!hm_ack`` of
+       ``refused``, so a memory access dropped at a host core reset is
+       answered without REFUSED
+     - No run has a memory access waiting for the transform when the core
+       goes down. Every access ends within 18 cycles, long before the SPI
+       frame that sets CORE_RESET ends, and the accesses made during the
+       reset are refused by the decode in ``host_regs`` and never raise
+       ``hm_req``. A probe module built beside the testbench counted 0 cycles
+       with ``hm_req`` and ``core_down`` both high in each of the seven runs.
+     - Host unit test, a read and a write that wait for the port when the
+       core reset comes (``REFUSED and LATE_READ after the dropped access``,
+       ``REFUSED after the dropped write``).
+   * - 105
+     - ``host_regs.v``, the load condition of BAND_SCALE of band 0 stuck at
+       1, so every register write loads its word into that register
+     - Before release 1.1 the register was clocked in every cycle, so the
+       mutant loaded the command word in every cycle. On the write clock it
+       loads only on a register write. The testbench reads BAND_SCALE of
+       band 0 only after a reset and right after writing it, and no check of
+       a band-0 result failed with the mutant in place.
+     - Host unit test, every writable core register read back after writes
+       to all the others (``register kept over writes to the others``).
 
-Both bench checks were seen to fail on their mutant and to pass on the
-design, with the sign-off build of the mutants (``+signoff_mutant=N``) and
-the ``scan`` run. The same mutant check at commit ``73bb538`` gave the figures
+The bench checks of mutants 21 and 31 were seen to fail on their mutant and
+to pass on the design, with the sign-off build of the mutants
+(``+signoff_mutant=N``) and the ``scan`` run. The same mutant check at commit ``73bb538`` gave the figures
 below. Mutant 92 is still reported as a survivor, because the check's own
 proof cannot see the engine.
 
@@ -519,14 +545,17 @@ proof cannot see the engine.
    * - Draw
      - Commit ``267528b``
      - Commit ``73bb538``
+     - RTL of commit ``7386f0d``
      - Bar
    * - all modules
      - 28 of 30 (93.3%), survivors 21 and 31
      - 30 of 30 (100%)
+     - 29 of 30 (96.7%), survivor 32
      - 26 of 30
    * - control logic
      - 19 of 20 (95%), survivor 92
      - 19 of 20 (95%), survivor 92 (proved below)
+     - 18 of 20 (90%), survivors 92 and 105
      - 14 of 20
 
 With the longer ``scan`` run, ``signoff run signoff/lacewing.toml --only
@@ -538,6 +567,40 @@ seeds 1 to 10. In a copy of the sign-off mutant build at that commit, the
 ``scan`` run failed on mutant 21 (all 48 markers overwritten, the last marker
 read back right before CORE_RESET) and on mutant 31 (STATUS 0x00000010), and
 passed without a mutant.
+
+Mutants 32 and 105 are caught by the host unit test, which is not a bench
+of sign-off, so the check still counts them as survivors. The top-level
+testbench is locked. ``tests/units/host/run.sh tests/cases/host/*.sed``
+applies each sed script to a copy of the file that its name gives and runs
+the unit test on the copy, in Icarus Verilog and in Verilator from four
+starts. It exits 0 only when every run of every case fails, and it fails a
+case whose script changes nothing. At commit ``a09a0eb`` both cases failed in
+all five runs, and the unchanged RTL passed in all five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mutant
+     - Checks that failed
+   * - ``host_regs.band0_scale_every_write``
+     - 105
+     - ``register kept over writes to the others`` in both passes (BAND_SCALE
+       of band 0 read 0x00000010 and 0x8F0F0F0E, the words of the last
+       writes), ``band 0 outputs kept over writes to the others`` and
+       ``BAND_SCALE reset value``
+   * - ``host_access.refused_on_ack``
+     - 32
+     - ``REFUSED and LATE_READ after the dropped access`` and ``REFUSED after
+       the dropped write``
+
+The older checks ``BAND_SCALE reset value`` (read after the front-end writes)
+and ``REFUSED and LATE_READ after the dropped access`` also fail on these
+mutants. The new checks test the two rules directly, for every writable core
+register and for a write as well as a read. Before commit ``a09a0eb`` the
+unit test left ``scan_en`` of ``host`` unconnected. In Icarus Verilog the
+write and response clocks then had an unknown edge in every cycle, so the
+gated registers loaded as if ungated. The input is now tied low.
 
 Mutant 92 is equivalent in the chip in functional mode, but not in the
 schedule alone. The sign-off proof cuts the engine out, and with a free
