@@ -96,6 +96,94 @@ estimate.
    :start-after: .. power-start
    :end-before: .. limits-start
 
+Power recovery
+--------------
+
+Release 1.0.1 drew 55.88 mW over the busy stretch, 37.99 mW of it in the
+core. Its breakdown by unit and kind (below, generated from that sign-off
+run) shows where the core's power goes. Flops take 19.19 mW, and 14.90 mW of
+that is their clock pins alone. The clock tree takes 8.48 mW more, 6.60 mW of
+it in the part that no gate stops. Most of the transform engine's registers
+never change over the busy stretch (its data path sees zeros in this
+workload), and many registers of the host and the memory ports load only on
+a strobe while their clock runs every cycle. So the measures gate clocks.
+They are drawn from the 1.0.1 tables, each with the registers it covers, the
+saving expected from their clock pin and tree share, and its risk. Every
+measure taken went into the one layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Cause in the 1.0.1 table
+     - Expected saving
+     - Risk
+   * - host registers on a write clock, the response word on a command clock
+     - 341 flops (NCO, loop, band hold, target and scale, interrupt enables,
+       response word), 1.46 mW, outputs toggling under 1% of cycles
+     - 1.4 mW and their leaf buffers
+     - the gate's enable is the command decode; an asynchronous reset held
+       from power-up has no clock edge in simulation, so each gate also opens
+       while its reset is asserted
+   * - the averager on a gate of its own, open while an averaging issue is in
+       its 15-cycle pipeline
+     - 642 flops on the engine clock (duty 0.68), 1.89 mW, none toggling;
+       the averaging pass is about a fifth of the engine's busy time
+     - 1.5 mW
+     - the enable must cover every issue up to the accumulator write; it is
+       the issue and the issue's valid pipe, which the sequencer already has
+   * - accumulator read registers loaded only in the cycle after their
+       macro's access
+     - 256 flops on the free clock, 1.10 mW; the macros are enabled in 6%
+       (band 0) and 1.7% of cycles
+     - 1.0 mW
+     - exact only because a macro output moves at an access and nowhere
+       else, as the kit's model and datasheet behaviour have it
+   * - frame pair buffers on a pair clock, frame read registers as above
+     - 256 flops, 0.91 mW
+     - 0.85 mW
+     - as above
+   * - transform host read word on a return clock, window read register as
+       above
+     - 48 flops, 0.21 mW
+     - 0.2 mW
+     - as above
+   * - sequencer index and stage pipes on the engine clock
+     - 190 free-running flops, 0.79 mW; the engine is idle 32% of the time
+     - 0.25 mW
+     - the pipes hold while the engine is idle; every use is qualified by a
+       valid bit that is clear by then
+   * - SRAM read and write enables asserted only with the memory enable
+     - the Liberty charges a read enable held high at a disabled port
+     - 0.3 mW
+     - taken back: with the enables qualified, the power check, which weighs
+       the macros' state tables by independent pin probabilities, counted
+       2.04 mW for the SRAMs instead of about 6.6 mW (a sign-off power run of
+       the first 1.1 layout at commit ``7386f0d``), an undercount and not a
+       saving
+
+Candidates that were judged and not taken:
+
+- Operand isolation of the butterfly, multiplier and averager. Almost none
+  of their data pins toggle over the busy stretch, so isolation saves nothing
+  here.
+- Own gates for the butterfly (idle in the averaging pass) and the multiplier
+  (idle in the window pass), about 0.3 and 0.2 mW. Their enables would span
+  the engine's 11-stage pipeline, for little gain.
+- The host crossing's command and read words (0.27 mW) and the schedule's
+  registers (0.51 mW). The crossing's qualified scheme would then load
+  through a gated clock, and the rest are counters and flags that change
+  often.
+- Clock tree structure and buffer sizes. The tree builder already clusters
+  each gate's sinks below it, and a new gate takes its leaf buffers out of
+  the always-on tree.
+- Cells upsized by repair. Combinational logic is 3.6 mW in all, so a
+  recovery pass could win little and would move timing.
+- The pads (17.90 mW, 13.90 mW of it the ``out_clk`` pad into its 8 pF
+  load) stay as the interface specifies.
+
+The measured saving of each measure is in ``runs/release_1_1.rst``.
+
 Derated limits
 --------------
 
