@@ -11,7 +11,7 @@ Fenced loop
 -----------
 
 The first variant fenced the butterfly and multiplier into the south channel and the
-averager into the north channel, as the plan's floorplan asks. Timing and
+averager into the north channel, as the Lacewing-PNA architecture, section Floorplan, places them. Timing and
 congestion both got much worse:
 
 .. list-table::

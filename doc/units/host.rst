@@ -398,17 +398,21 @@ and writes of each memory, half-0 refusal, unmapped and read-only addresses,
 the interrupt fields and timing, an event against its clearing write, late
 reads with a slow port, a frame cut in a word, the core reset with accesses
 during it and after it, a core reset while an access waits, a pad reset in
-mid-frame and the scan bypass. The latest run printed::
+mid-frame and the scan bypass. It also writes every writable core register
+and reads each one back after the writes to all the others, in two passes
+(forward and reversed order), and checks that a write dropped by a host core
+reset sets REFUSED. ``scan_en`` is tied low, so that the write and response
+clock gates act in Icarus Verilog. The run at commit ``c4c782d`` printed::
 
     first-word margin at 25 MHz: 7 SCK periods over 36 loads
     irq rose 2 cycles after the event
-    late frames: 25 late and 5 good words
+    late frames: 24 late and 6 good words
     mem_quiesce leads the core reset by 4 cycles
     HOST UNIT PASS
 
 The margin is the smallest number of ``spi_sck`` edges between a read word
 becoming ready and its load, over 12 frames at shifted SCK phases. Six
-changes made by hand to the RTL (an 8-bit dummy field, half-0 writes passed,
+changes to the RTL (an 8-bit dummy field, half-0 writes passed,
 no quiesce delay, the skip of a lost word, no drop of a waiting access, the
 core-down term of the core-reset bit) each made the run fail. The top-level
 testbench is the reference for the chip, and this bench does not replace it.
