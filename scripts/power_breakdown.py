@@ -233,6 +233,8 @@ def read_netlist(path, cells):
 
 # CLOCK PIN POWER
 def run_timer(timer, settings, work):
+    # The timer runs in the work folder, so every path it is given is absolute.
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     table = os.path.join(work, "clock_alone.json")
     environment = dict(os.environ, POWER_LEFS=" ".join(settings["lefs"]), POWER_LIBS=" ".join(settings["libs"]),
