@@ -561,6 +561,10 @@ netlists present at the time.
      - ``5_5_trunk.def`` of the stage run on the 1.0.1 ``5_route.odb``, the
        same parasitics
      - pass, Metal4 0.465 um from ``_021_``, spacing ratio 1.107
+   * - clock trunk, release 1.1
+     - final DEF and typical parasitics of the whole sign-off at ``c4c782d``
+     - pass, width ratio 2.000, two cuts in all 10 vias, current ratio
+       0.231, Metal5 1.170 um from ``VSS``, spacing ratio 2.786
    * - ECO compare, generated cases
      - ``tests/cases/eco/make_cases.py``
      - pass on ``good``, fail on each of the seven bad cases
@@ -569,18 +573,26 @@ netlists present at the time.
      - pass, 0 components, pins, connections and base shapes changed, 50
        shapes changed on Metal1 to Metal5 and Via1 to Via4, all at the
        trunk's 10 vias
+   * - ECO compare, trunk via stage against its input, release 1.1
+     - ``5_route.odb`` and ``5_5_trunk.odb`` at ``c4c782d``
+     - pass, 0 instances, pins and base shapes changed, 50 shapes changed
+       (Metal1 3 and 3 removed and added, Via1 0 and 3, Metal2 5 and 5,
+       Via2 0 and 2, Metal3 5 and 5, Via3 0 and 3, Metal4 5 and 5, Via4 0
+       and 2, Metal5 2 and 2)
    * - ECO compare against release 1.0, before commit ``b7d5a20``
      - final layout of commit ``1ebd057`` against commit ``80827e5``
      - pass, 0 components changed, 0 shapes off the metal stack, 676
        metal and via polygons changed (the trunk's vias and landings, and
        fill within 200 um of them)
 
-Not yet run
------------
+Runs on the final layout
+------------------------
 
-- The clock trunk on the sign-off run of a routed database, which did not
-  exist yet.
-- The scan simulation on the final netlist with the chain file of the stitch
-  step, which did not exist yet. It ran on the placed netlist with lengths
-  copied from the stitch log.
-- The four-state run on the routed netlist.
+The checks listed as not yet run in the first version of this document (the
+clock trunk on a sign-off run of a routed database, the scan flush on the
+final netlist with the stitch step's chain file, and the four-state run on
+the routed netlist) are now part of ``make own-checks``. On the release 1.1
+layout at commit ``c4c782d`` they gave: clock trunk PASS (figures above),
+``scan: PASS, 9 chains flushed`` (chains 0 to 7 of 781 or 782 flops, chain 8
+of 143) and ``xprop: PASS`` with 0 unknown samples on the RTL and on the
+final netlist.

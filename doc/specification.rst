@@ -345,8 +345,9 @@ first buffer level, side by side next to the pad.
   most 150 um long, twice the default width (0.40 um on Metal2 to Metal5) and
   twice the default spacing, by a non-default rule. Every via on it has two
   cuts, the kit's double-cut vias, which a metal-only stage draws after the
-  ECO. In release 1.0.1 one Metal4 landing of these vias, near the pad, lies
-  0.305 um from a neighbour, under the rule's spacing of 0.42 um. Its RMS
+  ECO, keeping the rule's spacing to every other net (in release 1.0.1 one
+  Metal4 landing near the pad lay 0.305 um from a neighbour, under the
+  rule's 0.42 um; in release 1.1 the closest net is 1.170 um away). Its RMS
   current is derived in the power grid section.
 - The register branch clocks every core register. Its mean arrival is the
   reference for the other two.
@@ -1068,9 +1069,13 @@ with the routed parasitics. It must not exceed 52.0 mW (the goal
 ``power_mw`` in ``signoff/lacewing.toml``). The pads draw 17.9 mW of it into
 the board's 8 pF loads, which the pinout and the interface fix, so the core,
 its clock tree and the SRAMs are held to 34.1 mW. Registers that load only on
-a strobe run on gated clocks behind the ``clock_gate`` wrapper, and each SRAM
-port asserts its read and write enables only with its memory enable. The grid
-keeps the design value of 60 mW above.
+a strobe run on gated clocks behind the ``clock_gate`` wrapper. Each SRAM
+port keeps its read enable at the inverse of its write enable, with the
+memory enable alone deciding an access: a version that qualified both with
+the memory enable was taken back, because the power check weighs the
+macros' state tables by independent pin probabilities and then counted
+about a third of the SRAM power (the power integrity notes, section Power
+recovery). The grid keeps the design value of 60 mW above.
 
 Grid as built
 -------------

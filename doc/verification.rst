@@ -467,9 +467,10 @@ Not checked
   interface description gives no bound on when a write lands, so a change
   of the crossing or the host phase can make the wait too short. The
   read-back of the last marker then fails and names the cause.
-- Sign-off's own gate-level check has not been run again since the change
-  below (it needs a whole layout). The ``scan`` run was made on both
-  netlists in a copy of its build (see Gate-level scan run).
+- The ``scan`` run was first made on both netlists in a copy of the
+  gate-level check's build (see Gate-level scan run). Sign-off's own
+  gate-level check has since passed on whole layouts, most recently in the
+  whole sign-off of release 1.1 at commit ``c4c782d`` (gatesim 14 of 14).
 
 Mutants
 =======
@@ -480,7 +481,10 @@ The sign-off mutant check (``signoff run signoff/lacewing.toml --only mutants
 logic. The bars are 26 of 30 and 14 of 20. The clock gates of release 1.1
 (commit ``7386f0d``) changed the draw. On that RTL the check (``--only
 mutants,coverage -j 4``) caught 29 of 30 and 18 of 20 and left survivors 32,
-92 and 105. The table holds the survivors of both runs.
+92 and 105. The whole sign-off of the release 1.1 layout at commit
+``c4c782d``, whose SRAM wrappers are those of 1.0.1 again, drew anew: it
+caught 30 of 30 and 18 of 20 and left survivors 92 and 105. The table holds
+the survivors of every run.
 
 .. list-table::
    :header-rows: 1
@@ -546,15 +550,18 @@ proof cannot see the engine.
      - Commit ``267528b``
      - Commit ``73bb538``
      - RTL of commit ``7386f0d``
+     - Commit ``c4c782d``, whole sign-off
      - Bar
    * - all modules
      - 28 of 30 (93.3%), survivors 21 and 31
      - 30 of 30 (100%)
      - 29 of 30 (96.7%), survivor 32
+     - 30 of 30 (100%)
      - 26 of 30
    * - control logic
      - 19 of 20 (95%), survivor 92
      - 19 of 20 (95%), survivor 92 (proved below)
+     - 18 of 20 (90%), survivors 92 and 105
      - 18 of 20 (90%), survivors 92 and 105
      - 14 of 20
 

@@ -315,17 +315,110 @@ detailed routes and the trunk route ended with no violation, and the antenna
 checks found none. ``5_5_trunk`` of the copy reads the same as its
 ``5_route``, within 1 ps.
 
+Release 1.1
+-----------
+
+Release 1.1 was laid out anew, and its ECO repaired with the LEF's cut
+resistance (``flow/cut_resistance.tcl`` in ``flow/extract.tcl`` and
+``flow/eco.tcl``). ``make timing-routed-table`` was run on the layout of the
+whole sign-off at commit ``c4c782d`` (the build's own databases, nothing
+rebuilt), against that run's ``report.json``. It printed:
+
+.. list-table:: Func mode, slow corner, release 1.1 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Flow setup
+     - Sign-off setup
+     - Difference
+     - Flow hold
+     - Sign-off hold
+     - Difference
+   * - ``5_2_route``
+     - +0.675
+     - +0.570
+     - +0.105
+     - +0.262
+     - +0.288
+     - -0.026
+   * - ``5_route``
+     - +0.556
+     - +0.570
+     - -0.014
+     - +0.307
+     - +0.288
+     - +0.019
+   * - ``5_5_trunk``
+     - +0.556
+     - +0.570
+     - -0.014
+     - +0.307
+     - +0.288
+     - +0.019
+   * - ``6_final``
+     - +0.556
+     - +0.570
+     - -0.014
+     - +0.307
+     - +0.288
+     - +0.019
+
+.. list-table:: Func mode, fast corner, release 1.1 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Flow setup
+     - Sign-off setup
+     - Difference
+     - Flow hold
+     - Sign-off hold
+     - Difference
+   * - ``5_2_route``
+     - +3.737
+     - +3.359
+     - +0.378
+     - +0.101
+     - +0.109
+     - -0.008
+   * - ``5_route``
+     - +3.354
+     - +3.359
+     - -0.005
+     - +0.112
+     - +0.109
+     - +0.003
+   * - ``5_5_trunk``
+     - +3.354
+     - +3.359
+     - -0.005
+     - +0.112
+     - +0.109
+     - +0.003
+   * - ``6_final``
+     - +3.354
+     - +3.359
+     - -0.005
+     - +0.112
+     - +0.109
+     - +0.003
+
+Every stage after the ECO lies within 19 ps of sign-off at the slow corner
+(setup 14 ps low, hold 19 ps high) and within 5 ps at the fast corner. As
+before, ``5_2_route`` is the layout before the ECO's hold buffers (132 of
+them in 1.1, at 27 endpoints) and resized cells, so it is no measure of the
+extraction. The ECO log gave, for the repair view: setup +0.240 ns and hold
++0.113 ns at the end of repair (``5_4_eco.log``).
+
 Still open
 ----------
 
-- No sign-off was run on the new ECO's layout, so its figures are the flow's
-  alone. The table is to be regenerated with ``make timing-routed-table`` on
-  the next layout, once sign-off has read it.
+- The table above was regenerated on the release 1.1 layout; the first
+  table is of 1.0.1, whose ECO repaired on the older extraction.
 - The repair's working parasitics read setup at ``spi_miso`` 0.33 ns below
   the fresh report of the same database (+0.306 against +0.640), and the old
   run shows a like gap. The repair runs with the pad library loaded, where
   the extraction also writes each pad pin's capacitance. This was not traced.
-- The 20 ps of slow-corner hold above sign-off, from the extraction's
-  capacitance, remains. The repair's hold margin of 0.05 ns covers it.
+- The 19 ps of slow-corner hold above sign-off, from the extraction's
+  capacitance, remains. The repair's hold margin of 0.1 ns covers it.
 - The bad inputs for FLW-0541 and FLW-0543 were scratch sessions, not cases
   under ``tests/cases``.

@@ -212,5 +212,26 @@ stops::
     Metal4 landing 0.415 um from net _021_, Via4_DC1R Metal4 landing 0.375 um
     from net _021_, Via4_DC1B Metal4 landing 0.331 um from net _021_
 
-The new layout was not taken through finishing or sign-off here, so its
-timing, DRC and the ECO compare are still open for it.
+Release 1.1
+-----------
+
+Release 1.1 was laid out anew, so its trunk and its neighbours are routed
+differently. At commit ``c4c782d`` the stage gave each of the ten vias its
+second cut in one round, with no router marker, and measured (``5_5_trunk.log``)::
+
+    Clock trunk _012_ spacing on Metal1: 1.085 um to pin DECAP_263_35/VDD, rule 0.360 um
+    Clock trunk _012_ spacing on Metal2: over 5.000 um, rule 0.420 um
+    Clock trunk _012_ spacing on Metal3: 1.700 um to pin u_pad_adc_clk/vdd, rule 0.420 um
+    Clock trunk _012_ spacing on Metal4: 1.960 um to pin u_pad_adc_clk/vss, rule 0.420 um
+    Clock trunk _012_ spacing on Metal5: 1.170 um to net VSS, rule 0.420 um
+
+The trunk check on the final DEF gave a spacing ratio of 2.786 (Metal5,
+1.170 um to ``VSS``), width 2.000 and two cuts in every via, and the ECO
+compare gave no change below Metal1 and 50 changed shapes on the metal and
+via layers (``runs/release_1_1.rst``). The bad case, built on the 1.1
+database in the same way, still stops the stage::
+
+    [ERROR FLW-0536] no two-cut via at (320.16, 1600.62) on Via4 keeps the trunk
+    rule's spacing: Via4_DC1L Metal4 landing 0.000 um from net _021_, Via4_DC1T
+    Metal4 landing 0.415 um from net _021_, Via4_DC1R Metal4 landing 0.375 um
+    from net _021_, Via4_DC1B Metal4 landing 0.415 um from net _021_
