@@ -134,3 +134,21 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 2
      - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs
      - 0.782
+   * - ``power_recovery_1_1`` (gated clocks, laid out anew, ``--record``)
+     - c4c782d
+     - sign-off with the extra rules (``--record``), own checks
+     - sign-off +0.570
+     - 0.000
+     - sign-off +0.109
+     - 1
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS; 48.955 mW
+     - 0.785
+   * - ``release_1_1`` (clean build, ``make signoff``, then the release bars)
+     - 3138bc7
+     - sign-off, own checks, release
+     - sign-off +0.570
+     - 0.000
+     - sign-off +0.109
+     - 1
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 48.955 mW
+     - 0.785
