@@ -10,11 +10,13 @@ sealed modules that run continuously for 15 years at junction temperatures up
 to 125 C, which is why every supply wire was sized against a derated current
 limit.
 
-These notes describe release 1.0.1 (commit ``bb132fb``), whose die is
-2,380 x 3,332 um, signed off from a clean build (``runs/release_1_0_1.rst``).
-Its layout is that of release 1.0 (commit ``80827e5``) with two cuts in
-every via of the ``adc_clk`` trunk, a metal-only change: placement, cells,
-pins and every layer below Metal1 are the same.
+These notes describe release 1.1 (commit ``3138bc7``), whose die is
+2,380 x 3,332 um, signed off from a clean build (``runs/release_1_1.rst``).
+Release 1.1 is laid out anew from an RTL with more gated clocks, which bring
+the peak workload's power from 55.88 mW to 48.95 mW. The die, the pad ring,
+the pinout, the macros' places and every port's timing requirement are
+those of release 1.0.1 (commit ``bb132fb``), and two cuts stand in every
+via of the ``adc_clk`` trunk as before.
 
 Pinout
 ======
@@ -56,8 +58,13 @@ Supplies and power-up
 Timing was analysed at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical)
 and 1.32 V and -40 C (fast). Every supply pad must be bonded. The core grid is
 fed only at the six VDD and six VSS pads, and its drop and current figures
-assume all of them. The sign-off power analysis gives 54.0 mW on the peak
-workload at the typical corner, of which 17.9 mW is in the pad cells. Each
+assume all of them. The sign-off power analysis gives 48.95 mW over the
+busy stretch of the peak workload at the typical corner (55.88 mW in release
+1.0.1), of which 17.90 mW is in the pad cells and 31.05 mW in the core: its
+cells 17.72 mW, its clock tree 6.74 mW and the SRAMs 6.60 mW. At the fast
+corner the same stretch draws about a quarter more (the power integrity
+notes, section Fast corner). The core's supply should be sized for at least
+1.25 times the typical figure, 61.2 mW, as the grid was. Each
 supply pad joins its own core ring by a strap of its own. The power integrity notes give the grid, its drop and its
 currents. The stream outputs switch 19 pads of 30 mA drive into up to 8 pF
 each at 100 MHz, all on the east edge, so IOVDD and IOVSS need their
@@ -162,7 +169,7 @@ lies below that load, although their delay tables reach 30 pF, and the
 sign-off configuration lists their outside pins with that reason.
 
 The slacks below are the worst of each group in the func timing of the whole
-sign-off run on the release 1.0.1 layout at commit ``7f094f2``
+sign-off run on the release 1.1 layout at commit ``c4c782d``
 (``signoff run signoff/lacewing.toml --record``, output in
 ``build/signoff/lacewing``), with 5% on-chip variation. Setup includes
 recovery and hold includes removal.
@@ -178,49 +185,51 @@ recovery and hold includes removal.
      - Hold slack, fast
    * - ``adc_data[11:0]``, ``adc_chan``
      - valid 1.0 ns to 4.5 ns after the rising ``adc_clk`` edge
-     - 0.467 (see below)
-     - 0.665
-     - 3.310
-     - 0.624
+     - 0.570 (see below)
+     - 0.785
+     - 3.359
+     - 0.726
    * - ``out_data[15:0]``, ``out_valid``, ``out_chan``
      - output delay 0 ns to 4.0 ns against ``out_clk``, 8 pF
-     - 1.602
-     - 1.224
-     - 3.879
-     - 0.305
+     - 1.143
+     - 1.279
+     - 3.750
+     - 0.298
    * - ``spi_mosi``, ``spi_cs_n``
      - driven 0 ns to 8 ns after the falling ``spi_sck`` edge
-     - 8.943
-     - 2.885
-     - 10.671
-     - 1.029
+     - 9.769
+     - 2.888
+     - 10.989
+     - 1.070
    * - ``spi_miso``
      - output delay 0 ns to 8 ns against the rising ``spi_sck`` edge, 8 pF
-     - 3.170
-     - 26.987
-     - 8.139
-     - 22.709
+     - 4.363
+     - 26.248
+     - 8.518
+     - 22.449
    * - ``rst_n``
      - delay bounded at 10 ns, no hold
-     - 5.479
+     - 4.811
      -
-     - 8.189
+     - 7.894
      -
    * - ``irq``
      - delay bounded at 10 ns, no hold, 8 pF
-     - 4.051
+     - 4.662
      -
-     - 7.594
+     - 7.767
      -
 
-The worst setup slack of the ADC bus (0.467 ns) is the scan input of chain 8,
+The worst setup slack of the ADC bus (0.570 ns) is the scan input of chain 8,
 from ``adc_data[8]`` through its hold buffers to the scan data pin of
 ``u_core.u_host.u_spi.miso_reg``, which sign-off times in func mode too. The
-capture registers of the bus (``u_capture.pad_data``) have 1.56 ns.
+capture registers of the bus (``u_capture.pad_data``) have 1.52 ns.
 
-All slacks are in ns. At 8 pF the stream changes no earlier than 0.305 ns
-after an ``out_clk`` edge at the fast corner, and settles at least 5.6 ns
-before the next edge at the slow corner.
+All slacks are in ns, read from the sign-off timing tables of each corner
+(``timing/func/CORNER/sta.tsv``) as the worst of each group, recovery and
+removal included. At 8 pF the stream changes no earlier than 0.298 ns after
+an ``out_clk`` edge at the fast corner, and settles at least 5.1 ns before
+the next edge at the slow corner.
 
 Scan and test
 =============
@@ -233,7 +242,7 @@ clock. A capture is a clock pulse with ``scan_en`` low and ``scan_mode``
 still high. In scan mode ``rst_n`` drives every asynchronous reset directly,
 and ``spi_cs_n`` and CORE_RESET reset nothing, so ``rst_n`` stays high while a
 pattern is shifted or captured. The chain lengths come from the stitching step
-of each build (780 or 781 flops on chains 0 to 7 and 143 on chain 8 in the
+of each build (781 or 782 flops on chains 0 to 7 and 143 on chain 8 in release 1.1; 780 or 781 in the
 first placed netlist). The shift mode constraints (``lacewing_shift.sdc``)
 time the chains at 40 ns. The project delivers the chains and their flush
 simulation, but no test patterns. The SRAMs' built-in test ports are tied off
@@ -346,10 +355,9 @@ repeated or unread entry fails as well.
 
 ``make signoff`` runs ``make views`` and ``make check-views`` against its own
 whole sign-off run. The figures below are from ``make signoff`` of release
-1.0.1 (commit ``bb132fb``) in a clean clone, against its whole sign-off run.
-Every check passed. The same checks gave the same figures on the release 1.0
-layout with the view scripts of commit ``d1d62c2``, against a sign-off run of
-the slack check alone.
+1.1 (commit ``3138bc7``) in a clean clone, against its whole sign-off run.
+Every check passed. Release 1.0.1's views passed the same checks in its own
+``make signoff`` (``runs/release_1_0_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +378,7 @@ the slack check alone.
    * - netlists
      - DEF components and pins
      - same instances and masters, physical-only cells aside, same ports
-     - 165,209 instances, with the 18,616 physical-only components aside,
+     - 165,632 instances, with the 19,198 physical-only components aside,
        none differ. 41 ports, or 45 with supplies. Every instance of
        ``lacewing.pg.v`` connects a supply net.
    * - timing model supplies
@@ -381,13 +389,13 @@ the slack check alone.
    * - parasitics
      - sign-off's slow, typical and fast SPEF
      - same nets, total capacitance of each within 1% or 0.1 fF
-     - 46,439 nets with 523.753 pF, 467.637 pF and 411.520 pF in all, the
+     - 47,131 nets with 510.204 pF, 455.539 pF and 400.874 pF in all, the
        same as sign-off's, and no net differs
    * - timing models
      - sign-off's func slack at the same corner
      - 68 port slacks in setup and hold, each within 0.1 ns
-     - worst differences -0.027 ns (slow, ``out_data[0]`` setup), +0.017 ns
-       (typical, ``adc_data[3]`` hold), +0.011 ns (fast, ``adc_data[2]``
+     - worst differences +0.027 ns (slow, ``adc_data[5]`` hold), +0.017 ns
+       (typical, ``adc_data[4]`` hold), +0.011 ns (fast, ``adc_data[4]``
        hold)
 
 The models differ from those of release 1.0 only in the IOVDD
@@ -407,7 +415,8 @@ did the present models without the derate (38 outside, all of them outputs).
 
 These were not checked:
 
-- the GDS, whose LVS passed in sign-off and whose DRC is open (below)
+- the GDS against the database, beyond sign-off's DRC and LVS, which both
+  passed on it
 - the SPEF's resistances and coupling capacitances, since only the total
   capacitance of each net is compared
 - the models away from the constraints' drivers and 8 pF loads
@@ -418,7 +427,7 @@ Open items
 ==========
 
 The README gives the sign-off status of the layout that these notes
-describe, and ``runs/release_1_0_1.rst`` the release runs. These weaknesses stay
+describe, and ``runs/release_1_1.rst`` the release runs. These weaknesses stay
 as they are:
 
 - The 5% derate must be applied to the models by the integrator, because
