@@ -111,11 +111,25 @@ module host_regs #(
                          || select_loop || select_freq_a || select_freq_b || any_band;
     wire read_only = select_id || select_freq_a || select_freq_b || band_status_select;
 
+    // Bands 0 to 3 lie at addr[11:10] of regions 1 and 2, band 4 at regions 5
+    // and 6 (addr[14] set). Below five bands, regions 5 and 6 stay unmapped.
     wire [2:0]  region = cmd_addr[14:12];
-    wire [31:0] memory_band = {30'd0, cmd_addr[11:10]};
+    wire [31:0] memory_band;
     wire        band_exists = (memory_band < NUM_BANDS);
-    wire        frame_memory = (region == 3'd1) && band_exists;
-    wire        accum_memory = (region == 3'd2) && band_exists;
+    wire        frame_memory;
+    wire        accum_memory;
+
+    generate
+        if (NUM_BANDS > 4) begin : g_upper_band
+            assign memory_band = {29'd0, cmd_addr[14], cmd_addr[11:10]};
+            assign frame_memory = (region[1:0] == 2'd1) && band_exists;
+            assign accum_memory = (region[1:0] == 2'd2) && band_exists;
+        end else begin : g_lower_bands
+            assign memory_band = {30'd0, cmd_addr[11:10]};
+            assign frame_memory = (region == 3'd1) && band_exists;
+            assign accum_memory = (region == 3'd2) && band_exists;
+        end
+    endgenerate
     wire        window_memory = (cmd_addr[14:9] == 6'b011000);
     wire        memory = frame_memory || accum_memory || window_memory;
 

@@ -19,11 +19,11 @@ module lacewing_core #(
 );
 
     // BAND COUNT
-    // Elaboration stops outside 3 to 4 bands. The host map gives the memory band
-    // two address bits (addr[11:10]), so a fifth band could not be reached.
+    // Elaboration stops outside 3 to 5 bands. The host map reaches bands 0 to 3
+    // by addr[11:10] and band 4 by addr[14], and holds no sixth band.
     generate
-        if ((NUM_BANDS < 3) || (NUM_BANDS > 4)) begin : g_band_count
-            $error("NUM_BANDS = %0d is not supported, the host address map holds 3 or 4 bands", NUM_BANDS);
+        if ((NUM_BANDS < 3) || (NUM_BANDS > 5)) begin : g_band_count
+            $error("NUM_BANDS = %0d is not supported, the host address map holds 3 to 5 bands", NUM_BANDS);
         end
     endgenerate
 

@@ -26,19 +26,36 @@ module transform_host #(
 );
 
     localparam [2:0] BAND_COUNT = NUM_BANDS[2:0];
+    localparam       BAND_BITS = (NUM_BANDS > 4) ? 3 : 2;
 
+    // Bands 0 to 3 lie at addr[11:10] of regions 1 and 2, band 4 at regions 5
+    // and 6 (addr[14] set), as the host decodes them.
     wire       issue = hm_req & host_phase & ~mem_quiesce;
     wire [2:0] target = target_address[14:12];
-    wire [1:0] band = target_address[11:10];
-    wire       band_legal = ({1'b0, band} < BAND_COUNT);
-    wire       is_frame = (target == 3'd1) & band_legal;
-    wire       is_accum = (target == 3'd2) & band_legal;
+    wire [BAND_BITS-1:0] band;
+    wire       band_legal;
+    wire       is_frame;
+    wire       is_accum;
     wire       is_window = (target == 3'd3) & (target_address[11:9] == 3'd0);
+
+    generate
+        if (NUM_BANDS > 4) begin : g_upper_band
+            assign band = {target_address[14], target_address[11:10]};
+            assign band_legal = (band < BAND_COUNT);
+            assign is_frame = (target[1:0] == 2'd1) & band_legal;
+            assign is_accum = (target[1:0] == 2'd2) & band_legal;
+        end else begin : g_lower_bands
+            assign band = target_address[11:10];
+            assign band_legal = ({1'b0, band} < BAND_COUNT);
+            assign is_frame = (target == 3'd1) & band_legal;
+            assign is_accum = (target == 3'd2) & band_legal;
+        end
+    endgenerate
 
     genvar b;
     generate
         for (b = 0; b < NUM_BANDS; b = b + 1) begin : g_select
-            localparam [2:0] INDEX = b;
+            localparam [BAND_BITS:0] INDEX = b;
             wire here = ({1'b0, band} == INDEX);
 
             assign frame_select[b] = issue & is_frame & here;
@@ -52,13 +69,13 @@ module transform_host #(
     // READ RETURN
     reg [1:0] returning;
     reg [2:0] source;          // 1 frame, 2 and 3 accumulator halves, 4 window, 0 none
-    reg [1:0] source_band;
+    reg [BAND_BITS-1:0] source_band;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             returning <= 2'd0;
             source <= 3'd0;
-            source_band <= 2'd0;
+            source_band <= {BAND_BITS{1'b0}};
             hm_ack <= 1'b0;
         end else begin
             returning <= {returning[0], issue};
