@@ -1,7 +1,22 @@
 # Paths count from the project root, where the top Makefile includes this file.
 
-LACEWING_BUILD := build/lacewing
-LACEWING_RTL := $(sort $(wildcard rtl/*.v))
+# DESIGN selects the chip: lacewing (four bands) or the derivative lacewing5.
+# Each has its own top, flow settings and build folder, and shares the rest.
+DESIGN ?= lacewing
+ifeq ($(DESIGN),lacewing)
+FLOW_CONFIG := flow/config.mk
+FLOORPLAN_SCRIPTS := flow/macros.tcl
+PLACE_SCRIPTS :=
+else ifeq ($(DESIGN),lacewing5)
+FLOW_CONFIG := flow/lacewing5.mk
+FLOORPLAN_SCRIPTS := flow/lacewing5/macros.tcl
+PLACE_SCRIPTS := flow/lacewing5/front_region.tcl
+else
+$(error DESIGN is lacewing or lacewing5, not $(DESIGN))
+endif
+LACEWING_BUILD := build/$(DESIGN)
+OTHER_TOPS := $(filter-out rtl/$(DESIGN).v,rtl/lacewing.v rtl/lacewing5.v)
+LACEWING_RTL := $(filter-out $(OTHER_TOPS),$(sort $(wildcard rtl/*.v)))
 LACEWING_SDC := $(wildcard constraints/*.sdc)
 PDK_ROOT ?= /opt/pdk
 
@@ -13,7 +28,7 @@ comma := ,
 
 # The stock flow runs one step at a time; make decides here which steps are stale.
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(LACEWING_BUILD) \
 	RESULTS_DIR=$(CURDIR)/$(LACEWING_BUILD) \
 	LOG_DIR=$(CURDIR)/$(LACEWING_BUILD)/logs \
@@ -35,11 +50,13 @@ equivalence-final: $(LACEWING_BUILD)/6_final.def
 # rewritten only when the checksums differ.
 stamp = md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+FLOW_SETTINGS := $(sort flow/config.mk $(FLOW_CONFIG))
 SYNTH_INPUTS := $(LACEWING_RTL) $(LACEWING_SDC) tools/synth.tcl
-IMPORT_INPUTS := $(LACEWING_BUILD)/synth.v $(LACEWING_SDC) flow/config.mk
-FLOORPLAN_INPUTS := $(LACEWING_BUILD)/1_synth.odb flow/config.mk flow/pad.tcl flow/tracks.tcl \
-	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/grid.tcl flow/pad_straps.tcl
-PLACE_INPUTS := $(LACEWING_BUILD)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair_placed.tcl
+IMPORT_INPUTS := $(LACEWING_BUILD)/synth.v $(LACEWING_SDC) $(FLOW_SETTINGS)
+FLOORPLAN_INPUTS := $(LACEWING_BUILD)/1_synth.odb $(FLOW_SETTINGS) flow/pad.tcl flow/tracks.tcl \
+	flow/scan_swap.tcl $(FLOORPLAN_SCRIPTS) flow/rows.tcl flow/grid.tcl flow/pad_straps.tcl
+PLACE_INPUTS := $(LACEWING_BUILD)/2_floorplan.odb $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/repair_placed.tcl \
+	$(PLACE_SCRIPTS)
 
 # SYNTHESIS
 synth: $(LACEWING_BUILD)/synth.v
@@ -50,7 +67,7 @@ $(LACEWING_BUILD)/synth.md5: FORCE
 
 $(LACEWING_BUILD)/synth.v: $(LACEWING_BUILD)/synth.md5
 	mkdir -p $(LACEWING_BUILD)
-	PDK_ROOT=$(PDK_ROOT) /usr/bin/time -f '%e s synthesis' -o $(LACEWING_BUILD)/synth.time \
+	PDK_ROOT=$(PDK_ROOT) SYNTH_TOP=$(DESIGN) /usr/bin/time -f '%e s synthesis' -o $(LACEWING_BUILD)/synth.time \
 		$(SYNTHESIS) tools/synth.tcl $(LACEWING_BUILD) constraints/func.sdc $(LACEWING_RTL) \
 		> $(LACEWING_BUILD)/synth.log 2>&1 || (tail -20 $(LACEWING_BUILD)/synth.log; exit 1)
 	grep -E '^Note: \[FLOW-040\]' $(LACEWING_BUILD)/synth.log
@@ -149,7 +166,7 @@ EQUIVALENCE_DIR = $(realpath $(LACEWING_BUILD))/equivalence$(EQUIVALENCE_SUFFIX)
 
 equivalence: $(LACEWING_BUILD)/placed.def
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS) ref --top lacewing $(addprefix --lib ,$(EQUIVALENCE_LIBS)) -o $(EQUIVALENCE_DIR)/ref.v \
+	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) -o $(EQUIVALENCE_DIR)/ref.v \
 		--findings $(EQUIVALENCE_DIR)/findings.txt $(LACEWING_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
 	cp $(EQUIVALENCE_DIR)/ref.v.boxes $(EQUIVALENCE_DIR)/in/ref.v.boxes
 	python3 tools/unpad.py $(EQUIVALENCE_DIR)/ref.v $(EQUIVALENCE_DIR)/in/ref.v
@@ -159,8 +176,8 @@ equivalence: $(LACEWING_BUILD)/placed.def
 		'input_paths:' \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
 		"  - ['in/placed.v', 'in/ref.v.boxes']" \
-		'verilog_design1_top: lacewing' \
-		'verilog_design2_top: lacewing' \
+		'verilog_design1_top: $(DESIGN)' \
+		'verilog_design2_top: $(DESIGN)' \
 		"liberty_files: [$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(EQUIVALENCE_LIBS)))]" \
 		'mode: replace' \
 		'coarse_cells: true' \
@@ -183,7 +200,7 @@ congestion-placed: $(LACEWING_BUILD)/3_place.odb flow/congestion_placed.tcl
 
 # FLOORPLAN RULES
 check-floorplan: $(LACEWING_BUILD)/placed.def scripts/check_floorplan.py
-	PDK_ROOT=$(PDK_ROOT) python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG)
 
 CTS_INPUTS := $(LACEWING_BUILD)/3_place.odb $(LACEWING_BUILD)/3_place.sdc flow/config.mk \
 	flow/cts_branches.tcl flow/cts_repair.tcl flow/cts_arrival.tcl $(LACEWING_SDC)
@@ -289,7 +306,7 @@ timing-cts timing-route timing-eco timing-trunk timing-final: timing-%:
 # figures of the final layout. It stops when the sign-off report is of another
 # 6_final.def. The table is written as reStructuredText for the run records.
 ROUTED_STAGES := 5_2_route 5_route 5_5_trunk 6_final
-SIGNOFF_REPORT ?= build/signoff/lacewing/report.json
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 
 timing-routed-table:
 	@mkdir -p $(LACEWING_BUILD)/reports

@@ -1,5 +1,6 @@
-# Usage: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILE...
+# Usage: SYNTH_TOP=lacewing gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILE...
 lassign $argv out_dir sdc_file
+set top $::env(SYNTH_TOP)
 set rtl_files [lrange $argv 2 end]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -32,14 +33,14 @@ foreach macro $macros {
 set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # DESIGN
-read_rtl -top lacewing $rtl_files
+read_rtl -top $top $rtl_files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_port_buffer -none
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
-link_design lacewing
+link_design $top
 read_sdc -read_dir [file dirname $sdc_file] $sdc_file
 
 # SYNTHESIS
