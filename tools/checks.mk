@@ -1,7 +1,11 @@
 # Scan shift and four-state simulations in the simulator, and their bad cases.
 # Included by the top Makefile from the project root.
 
+ifeq ($(DESIGN),lacewing)
 CHECKS_BUILD := build/checks
+else
+CHECKS_BUILD := $(LACEWING_BUILD)/checks
+endif
 PDK_ROOT ?= /opt/pdk
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -16,11 +20,11 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	tests/scan/bondpad_70x70.v
 
 # Four states from X, kit models without timing, SRAM models in their functional view.
-SIMULATE := poppy sim -nospecify -DFUNCTIONAL --seed 1 --threads 4
+SIMULATE := poppy sim -nospecify -DFUNCTIONAL -DCHIP_TOP=$(DESIGN) --seed 1 --threads 4
 
-SCAN_NETLIST ?= build/lacewing/6_final.v
-SCAN_CHAINS ?= build/lacewing/scan_chains.txt
-XPROP_NETLIST ?= build/lacewing/synth.v
+SCAN_NETLIST ?= $(LACEWING_BUILD)/6_final.v
+SCAN_CHAINS ?= $(LACEWING_BUILD)/scan_chains.txt
+XPROP_NETLIST ?= $(LACEWING_BUILD)/synth.v
 
 .PHONY: check-scan check-xprop-rtl check-xprop-netlist check-sim-cases
 
@@ -42,7 +46,7 @@ check-scan:
 # FOUR STATES AFTER RESET
 check-xprop-rtl:
 	mkdir -p $(CHECKS_BUILD)/xprop_rtl
-	$(SIMULATE) --top xprop_tb $(KIT_MODELS) $(sort $(wildcard rtl/*.v)) tests/xprop/xprop_tb.sv \
+	$(SIMULATE) --top xprop_tb $(KIT_MODELS) $(LACEWING_RTL) tests/xprop/xprop_tb.sv \
 		> $(CHECKS_BUILD)/xprop_rtl/sim.log 2>&1 || (tail -20 $(CHECKS_BUILD)/xprop_rtl/sim.log; exit 1)
 	grep -E '^xprop|^FIGURE' $(CHECKS_BUILD)/xprop_rtl/sim.log
 	grep -q '^xprop: PASS' $(CHECKS_BUILD)/xprop_rtl/sim.log

@@ -9,8 +9,8 @@ FLOORPLAN_SCRIPTS := flow/macros.tcl
 PLACE_SCRIPTS :=
 else ifeq ($(DESIGN),lacewing5)
 FLOW_CONFIG := flow/lacewing5.mk
-FLOORPLAN_SCRIPTS := flow/lacewing5/macros.tcl
-PLACE_SCRIPTS := flow/lacewing5/front_region.tcl
+FLOORPLAN_SCRIPTS := flow/lacewing5/macros.tcl flow/lacewing5/front_region.tcl
+PLACE_SCRIPTS := flow/lacewing5/front_release.tcl
 else
 $(error DESIGN is lacewing or lacewing5, not $(DESIGN))
 endif
