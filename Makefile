@@ -6,16 +6,25 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export PDK_ROOT
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/lacewing.toml
+
+# The four-band chip by default; DESIGN=lacewing5 builds and signs off the five-band derivative.
+DESIGN ?= lacewing
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all test bench early checks-layout own-checks signoff clean-build
-.PHONY: pinout eco-compare eco-compare-cases
+.PHONY: pinout eco-compare eco-compare-cases derived-top
 
 all: place
 
 include tools/flow.mk
 include flow/finish.mk
 include tools/checks.mk
+-include tests/bench3.mk
+
+# DERIVATIVE TOP
+# rtl/lacewing5.v is written from rtl/lacewing.v and must match it.
+derived-top:
+	python3 scripts/derive_top.py --check
 
 # SOURCES AND BENCH
 bench:
@@ -26,24 +35,40 @@ early: $(LACEWING_BUILD)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LACEWING_BUILD)/placed.def
 
 # LANDING CHECK
-# Sources and bench first, then the flow through placement with its equivalence,
-# early sign-off and the floorplan and scan rules.
+# For each chip, sources and bench first, then the flow through placement with
+# its equivalence, early sign-off and the floorplan and scan rules. The
+# derivative's bench also runs at three bands.
 test:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-	$(MAKE) flow-ci
-	$(MAKE) early
+	$(MAKE) derived-top
+	$(SIGNOFF) run signoff/lacewing.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) flow-ci DESIGN=lacewing
+	$(MAKE) early DESIGN=lacewing
+	$(SIGNOFF) run signoff/lacewing5.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) bench-3
+	$(MAKE) flow-ci DESIGN=lacewing5
+	$(MAKE) early DESIGN=lacewing5
 
 # PROJECT LAYOUT CHECKS
 # They read the files of the last whole sign-off run.
-SIGNOFF_OUT := build/signoff/lacewing
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+ifeq ($(DESIGN),lacewing)
+SUPPLY_EM_OUT := build/supply_em
+PINOUT_DOC := doc/pinout.rst
+PINOUT_TITLE := Lacewing-PNA pinout
+else
+SUPPLY_EM_OUT := $(LACEWING_BUILD)/supply_em
+PINOUT_DOC := doc/pinout_$(DESIGN).rst
+PINOUT_TITLE := Lacewing-PNA $(DESIGN) pinout
+endif
 
 checks-layout:
 	status=0; \
-	python3 scripts/supply_em.py --ir-dir $(SIGNOFF_OUT)/ir --def $(SIGNOFF_OUT)/layout/final.def --out build/supply_em || status=1; \
+	python3 scripts/supply_em.py --ir-dir $(SIGNOFF_OUT)/ir --def $(SIGNOFF_OUT)/layout/final.def --out $(SUPPLY_EM_OUT) || status=1; \
 	python3 scripts/clock_trunk.py --def $(SIGNOFF_OUT)/layout/final.def \
 		--spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; \
 	PDK_ROOT=$(PDK_ROOT) python3 scripts/check_floorplan.py --def $(LACEWING_BUILD)/6_final.def --stage final \
-		--config flow/config.mk || status=1; \
+		--config $(FLOW_CONFIG) || status=1; \
 	exit $$status
 
 # Scan flush and four-state runs on the final netlist, then the layout checks,
@@ -63,7 +88,8 @@ own-checks:
 # PINOUT
 # The DEF is read as it stands and is no prerequisite, so that a pinout never starts a layout run.
 pinout:
-	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def --out doc/pinout.rst
+	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def --out $(PINOUT_DOC) \
+		--title "$(PINOUT_TITLE)" --command "make pinout$(if $(filter-out lacewing,$(DESIGN)), DESIGN=$(DESIGN))"
 
 # METAL-ONLY TRUNK VIA STAGE
 # The stage's input and output databases must hold the same components, pins,
@@ -106,4 +132,4 @@ signoff:
 	exit $$status
 
 clean-build:
-	rm -rf build/lacewing build/signoff
+	rm -rf build/$(DESIGN) build/signoff/$(DESIGN)

@@ -1,15 +1,21 @@
 # Paths count from the project root, where the top Makefile includes this file
 # after the flow's own make include, which sets LACEWING_BUILD and ROUTER.
 
+# The four-band chip keeps the folders of its releases; the derivative's lie in its build folder.
+ifeq ($(DESIGN),lacewing)
 FINISH_BUILD := build/finish
 VIEWS_BUILD := build/views
+else
+FINISH_BUILD := $(LACEWING_BUILD)/finish
+VIEWS_BUILD := $(LACEWING_BUILD)/views
+endif
 FINISH_ROUTED_DB ?= $(LACEWING_BUILD)/5_5_trunk.odb
 FINISH_THREADS := 4
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_ENV := PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(KIT_KLAYOUT)
 PYTHON_EXE ?= python3
-DIE_WIDTH := $(word 3,$(shell grep -E '^export DIE_AREA' flow/config.mk | cut -d= -f2))
-DIE_HEIGHT := $(word 4,$(shell grep -E '^export DIE_AREA' flow/config.mk | cut -d= -f2))
+DIE_WIDTH := $(word 3,$(shell grep -E '^export DIE_AREA' $(FLOW_CONFIG) | cut -d= -f2))
+DIE_HEIGHT := $(word 4,$(shell grep -E '^export DIE_AREA' $(FLOW_CONFIG) | cut -d= -f2))
 
 .PHONY: finish grid-ir final-db gds drc views check-views picture-final
 
@@ -76,7 +82,7 @@ $(LACEWING_BUILD)/6_final.gds: $(LACEWING_BUILD)/6_final.def flow/finish/merge.p
 drc: $(LACEWING_BUILD)/6_final.gds
 	rm -rf $(FINISH_BUILD)/drc && mkdir -p $(FINISH_BUILD)/drc
 	cp -r $(KIT_KLAYOUT)/tech/drc $(FINISH_BUILD)/kit/
-	$(KIT_ENV) $(PYTHON_EXE) $(FINISH_BUILD)/kit/drc/run_drc.py --path=$< --topcell=lacewing \
+	$(KIT_ENV) $(PYTHON_EXE) $(FINISH_BUILD)/kit/drc/run_drc.py --path=$< --topcell=$(DESIGN) \
 		--mp=$(FINISH_THREADS) --density_thr=1 --disable_extra_rules \
 		--run_dir=$(FINISH_BUILD)/drc > $(FINISH_BUILD)/drc/drc.log 2>&1
 	for report in $(FINISH_BUILD)/drc/*.lyrdb; do \
@@ -94,25 +100,25 @@ drc: $(LACEWING_BUILD)/6_final.gds
 views: $(LACEWING_BUILD)/6_final.gds $(LACEWING_BUILD)/6_final.def
 	rm -rf $(VIEWS_BUILD) $(FINISH_BUILD)/views
 	mkdir -p $(VIEWS_BUILD) $(FINISH_BUILD)/views/constraints
-	cp $(LACEWING_BUILD)/6_final.gds $(VIEWS_BUILD)/lacewing.gds
+	cp $(LACEWING_BUILD)/6_final.gds $(VIEWS_BUILD)/$(DESIGN).gds
 	for mode in func shift; do \
 		awk '$$1 == "source" { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' \
-			constraints/$$mode.sdc > $(VIEWS_BUILD)/lacewing_$$mode.sdc; \
+			constraints/$$mode.sdc > $(VIEWS_BUILD)/$(DESIGN)_$$mode.sdc; \
 	done
 	cp constraints/*.sdc $(FINISH_BUILD)/views/constraints/
 	sed -i '/^set_driving_cell/d' $(FINISH_BUILD)/views/constraints/board.sdc
-	VIEWS_STEP=common VIEWS_DB=$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
+	VIEWS_STEP=common VIEWS_NAME=$(DESIGN) VIEWS_DB=$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
 		$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) flow/views.tcl \
 		> $(FINISH_BUILD)/views/common.log 2>&1 || (tail -20 $(FINISH_BUILD)/views/common.log; exit 1)
-	VIEWS_STEP=parasitics VIEWS_DEF=$(LACEWING_BUILD)/6_final.def VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
+	VIEWS_STEP=parasitics VIEWS_NAME=$(DESIGN) VIEWS_DEF=$(LACEWING_BUILD)/6_final.def VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
 		openroad -exit -no_init -threads $(FINISH_THREADS) flow/views.tcl \
 		> $(FINISH_BUILD)/views/parasitics.log 2>&1 || (tail -20 $(FINISH_BUILD)/views/parasitics.log; exit 1)
 	$(call scale_spef,max,1.12)
 	$(call scale_spef,min,0.88)
 	for corner in slow:max typ:nom fast:min; do \
-		(cd $(FINISH_BUILD)/views && VIEWS_STEP=liberty VIEWS_CORNER=$${corner%:*} \
+		(cd $(FINISH_BUILD)/views && VIEWS_STEP=liberty VIEWS_NAME=$(DESIGN) VIEWS_CORNER=$${corner%:*} \
 			VIEWS_DB=$(abspath $(LACEWING_BUILD))/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
-			VIEWS_SPEF=$(abspath $(VIEWS_BUILD))/lacewing_$${corner#*:}.spef VIEWS_SDC=constraints/func.sdc \
+			VIEWS_SPEF=$(abspath $(VIEWS_BUILD))/$(DESIGN)_$${corner#*:}.spef VIEWS_SDC=constraints/func.sdc \
 			$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) $(CURDIR)/flow/views.tcl \
 			> liberty_$${corner%:*}.log 2>&1) || { tail -20 $(FINISH_BUILD)/views/liberty_$${corner%:*}.log; exit 1; }; \
 	done
@@ -122,8 +128,8 @@ views: $(LACEWING_BUILD)/6_final.gds $(LACEWING_BUILD)/6_final.def
 # Sign-off makes its maximum and minimum RC from its one extraction by scaling
 # the capacitance unit by these factors, and the views do the same.
 define scale_spef
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(2) PF/' $(VIEWS_BUILD)/lacewing_nom.spef > $(VIEWS_BUILD)/lacewing_$(1).spef
-	grep -q '^\*C_UNIT $(2) PF$$' $(VIEWS_BUILD)/lacewing_$(1).spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(2) PF/' $(VIEWS_BUILD)/$(DESIGN)_nom.spef > $(VIEWS_BUILD)/$(DESIGN)_$(1).spef
+	grep -q '^\*C_UNIT $(2) PF$$' $(VIEWS_BUILD)/$(DESIGN)_$(1).spef
 endef
 
 # VIEW CHECKS
@@ -132,29 +138,29 @@ endef
 # netlists' instances and ports, each timing model's supply voltages against the
 # kit's libraries of its corner, the parasitics, and each corner's timing model
 # placed in its board with the func port constraints.
-VIEWS_SIGNOFF ?= build/signoff/lacewing
+VIEWS_SIGNOFF ?= build/signoff/$(DESIGN)
 VIEWS_CHECK := $(FINISH_BUILD)/views_check
 
 check-views:
 	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
-	python3 flow/finish/check_views.py --views $(VIEWS_BUILD) --def $(LACEWING_BUILD)/6_final.def \
+	python3 flow/finish/check_views.py --name $(DESIGN) --views $(VIEWS_BUILD) --def $(LACEWING_BUILD)/6_final.def \
 		--context-dir $(VIEWS_CHECK) --write-context
 	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 		CHECK_CELLS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$${corner#*:}.lib \
-		CHECK_MODEL=$(VIEWS_BUILD)/lacewing_$${corner%:*}.lib CHECK_CONTEXT=$(VIEWS_CHECK)/board.v \
+		CHECK_MODEL=$(VIEWS_BUILD)/$(DESIGN)_$${corner%:*}.lib CHECK_NAME=$(DESIGN) CHECK_CONTEXT=$(VIEWS_CHECK)/board.v \
 		CHECK_OUT=$(VIEWS_CHECK)/ports_$${corner%:*}.tsv \
 			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views.tcl \
 			> $(VIEWS_CHECK)/ports_$${corner%:*}.log 2>&1 || { tail -20 $(VIEWS_CHECK)/ports_$${corner%:*}.log; exit 1; }; \
 	done
 	for mode in func shift; do \
 		log=$(VIEWS_CHECK)/sdc_$$mode.log; \
-		CHECK_NETLIST=$(VIEWS_BUILD)/lacewing.v CHECK_SDC=$(VIEWS_BUILD)/lacewing_$$mode.sdc \
+		CHECK_NETLIST=$(VIEWS_BUILD)/$(DESIGN).v CHECK_NAME=$(DESIGN) CHECK_SDC=$(VIEWS_BUILD)/$(DESIGN)_$$mode.sdc \
 			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views_sdc.tcl > $$log 2>&1 \
 			&& grep -q '^clocks ' $$log && ! grep -E -i 'warning|error' $$log \
-			&& echo "PASS lacewing_$$mode.sdc reads on the netlist view without a warning, $$(grep '^clocks' $$log)" \
-			|| echo "FAIL lacewing_$$mode.sdc on the netlist view, see $$log"; \
+			&& echo "PASS $(DESIGN)_$$mode.sdc reads on the netlist view without a warning, $$(grep '^clocks' $$log)" \
+			|| echo "FAIL $(DESIGN)_$$mode.sdc on the netlist view, see $$log"; \
 	done | tee $(VIEWS_CHECK)/sdc.log; ! grep -q '^FAIL' $(VIEWS_CHECK)/sdc.log
-	set -o pipefail; python3 flow/finish/check_views.py --views $(VIEWS_BUILD) \
+	set -o pipefail; python3 flow/finish/check_views.py --name $(DESIGN) --views $(VIEWS_BUILD) \
 		--def $(LACEWING_BUILD)/6_final.def --signoff $(VIEWS_SIGNOFF) --context-dir $(VIEWS_CHECK) \
 		--pdk-root $(PDK_ROOT) | tee $(VIEWS_CHECK)/check_views.log
 

@@ -10,6 +10,7 @@ set corner_libs {
 }
 set views $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
+set name $::env(VIEWS_NAME)
 
 # Each Liberty view is written in a session that holds its own corner alone.
 set corner [expr {$step eq "liberty" ? $::env(VIEWS_CORNER) : "typ"}]
@@ -38,9 +39,9 @@ if {$step ne "parasitics"} {
 # NETLISTS AND ABSTRACT
 if {$step eq "common"} {
     set physical_only {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*}
-    write_verilog -remove_cells $physical_only $views/lacewing.v
-    write_verilog -include_pwr_gnd -remove_cells $physical_only $views/lacewing.pg.v
-    write_abstract_lef -bloat_occupied_layers $views/lacewing.lef
+    write_verilog -remove_cells $physical_only $views/$name.v
+    write_verilog -include_pwr_gnd -remove_cells $physical_only $views/$name.pg.v
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
 
 # PARASITICS
@@ -49,7 +50,7 @@ if {$step eq "common"} {
 if {$step eq "parasitics"} {
     define_process_corner -ext_model_index 0 nom
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/lacewing_nom.spef
+    write_spef $views/${name}_nom.spef
 }
 
 # TIMING MODEL
@@ -62,7 +63,7 @@ if {$step eq "liberty"} {
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name lacewing_$corner $views/lacewing_$corner.lib
+    write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
     # I/O SUPPLY OF THE MODEL
     # The model writer gives every supply the core voltage and takes no
@@ -73,15 +74,15 @@ if {$step eq "liberty"} {
     if {!$found} {
         error "$pads.lib has no voltage_map for iovdd"
     }
-    set channel [open $views/lacewing_$corner.lib]
+    set channel [open $views/${name}_$corner.lib]
     set model [read $channel]
     close $channel
     set pattern {^(\s*voltage_map\("IOVDD", )[0-9.]+(\);)}
     if {[regsub -line $pattern $model "\\1[format %.2f $io_voltage]\\2" model] != 1} {
-        error "lacewing_$corner.lib has no single IOVDD voltage_map"
+        error "${name}_$corner.lib has no single IOVDD voltage_map"
     }
-    set channel [open $views/lacewing_$corner.lib w]
+    set channel [open $views/${name}_$corner.lib w]
     puts -nonewline $channel $model
     close $channel
-    puts "IOVDD voltage_map of lacewing_$corner.lib set to [format %.2f $io_voltage] V from $pads.lib"
+    puts "IOVDD voltage_map of ${name}_$corner.lib set to [format %.2f $io_voltage] V from $pads.lib"
 }

@@ -184,9 +184,14 @@ def read_def(path):
 
 
 def read_config(path):
+    """Exported settings, with those of an included settings file first."""
     settings = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+.*?([\w.-]+\.mk)\s*$", line)
+            if included:
+                settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip()

@@ -69,9 +69,10 @@ puts [format "core_area_mm2         %.3f" [expr {$core_area / 1e6}]]
 puts [format "core_um               %.0f x %.0f" $core_width $core_height]
 puts [format "die_um                %.0f x %.0f" $die_width $die_height]
 
-# Round the die width up to 10 um, so that both die sides and the pad rows are whole microns.
+# Round the die width to the nearest 10 um, so that both die sides and the pad rows are
+# whole microns and the utilization stays within a few tenths of a point of its target.
 # The core's lower left sits on the site and row grids, and its far sides keep the same edge.
-set die_width [expr {10.0 * ceil($die_width / 10.0)}]
+set die_width [expr {10.0 * round($die_width / 10.0)}]
 set core_x [expr {0.48 * round($edge / 0.48)}]
 set core_y [expr {3.78 * round($edge / 3.78)}]
 while {0.48 * floor(($die_width - $core_x - $edge) / 0.48) < $min_core_width} {
@@ -110,6 +111,22 @@ set middle_band [expr {$core_height - $transform_group - $averager_group - 2.0 *
 puts [format "transform_group_um    %.0f" $transform_group]
 puts [format "averager_group_um     %.0f" $averager_group]
 puts [format "middle_band_um        %.0f" $middle_band]
+
+# FIVE BANDS
+# Band 3 and 4's frame buffers stand in a row of their own above the east half
+# of the transform group, and the fifth accumulator below the east averager
+# pair. The front end takes the open core west of them.
+if {$num_bands == 5} {
+    set frame_channel 150.0
+    set frame_row_top [expr {$transform_group + $frame_channel + $frame_height}]
+    set east_stack [expr {$frame_row_top + $halo + 3.0 * $accum_height + 2.0 * $averager_channel}]
+    set front_width [expr {$core_width - 2.0 * $frame_width - 2.0 * $halo}]
+    set bank_top [expr {$frame_height + $channel + $bank_height}]
+    set front_height [expr {$core_height - $averager_group - $bank_top - 2.0 * $halo}]
+    puts [format "frame_row_top_um      %.0f" $frame_row_top]
+    puts [format "east_stack_um         %.0f of %.0f" $east_stack $core_height]
+    puts [format "front_end_area_um     %.0f x %.0f" $front_width $front_height]
+}
 
 # TRANSFORM CHANNEL DENSITY
 set area_per_cell [expr {$cell_area_placed / $synth_cells}]

@@ -376,7 +376,7 @@ def check_timing(failures, corner, context_path, signoff_path, def_pins):
 
 
 # CONTEXT NETLIST
-def write_context(netlist, out):
+def write_context(netlist, out, top):
     ports, _, _ = read_netlist(netlist)
     buses = defaultdict(list)
     for name, direction in ports.items():
@@ -385,18 +385,19 @@ def write_context(netlist, out):
             buses[(match.group(1), direction)].append(int(match.group(2)))
         else:
             buses[(name, direction)] = []
-    lines = [f"module lacewing_board ({', '.join(name for name, _ in buses)});"]
+    lines = [f"module {top}_board ({', '.join(name for name, _ in buses)});"]
     for (name, direction), bits in buses.items():
         width = f"[{max(bits)}:{min(bits)}] " if bits else ""
         lines.append(f"  {direction} {width}{name};")
     connections = ", ".join(f".{name}({name})" for name, _ in buses)
-    lines.append(f"  lacewing chip ({connections});")
+    lines.append(f"  {top} chip ({connections});")
     lines.append("endmodule")
     Path(out).write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--name", default="lacewing", help="the chip's top, which names its views")
     parser.add_argument("--views")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--signoff", help="sign-off output folder of a run on the same DEF")
@@ -422,22 +423,22 @@ def main():
     views = Path(args.views)
 
     if args.write_context:
-        write_context(views / "lacewing.v", Path(args.context_dir) / "board.v")
+        write_context(views / f"{args.name}.v", Path(args.context_dir) / "board.v", args.name)
         return 0
 
     def_data = read_def(args.def_path)
-    check_pins(failures, views / "lacewing.lef", def_data)
-    check_netlist(failures, views / "lacewing.v", def_data, with_supplies=False)
-    check_netlist(failures, views / "lacewing.pg.v", def_data, with_supplies=True)
+    check_pins(failures, views / f"{args.name}.lef", def_data)
+    check_netlist(failures, views / f"{args.name}.v", def_data, with_supplies=False)
+    check_netlist(failures, views / f"{args.name}.pg.v", def_data, with_supplies=True)
     for corner in CORNERS:
-        check_supplies(failures, corner, views / f"lacewing_{corner}.lib", args.pdk_root)
+        check_supplies(failures, corner, views / f"{args.name}_{corner}.lib", args.pdk_root)
 
     signoff = Path(args.signoff)
     same = (hashlib.md5(Path(args.def_path).read_bytes()).hexdigest()
             == hashlib.md5((signoff / "layout" / "final.def").read_bytes()).hexdigest())
     failures.check(same, f"sign-off run {signoff} read the same DEF")
     for corner, rc in (("slow", "max"), ("typ", "nom"), ("fast", "min")):
-        check_parasitics(failures, views / f"lacewing_{rc}.spef", signoff / "parasitics" / f"{CORNERS[corner]}.spef")
+        check_parasitics(failures, views / f"{args.name}_{rc}.spef", signoff / "parasitics" / f"{CORNERS[corner]}.spef")
     for corner, name in CORNERS.items():
         check_timing(failures, corner, Path(args.context_dir) / f"ports_{corner}.tsv",
                      signoff / "timing" / "func" / name / "sta.tsv", def_data[1])

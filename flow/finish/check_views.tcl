@@ -2,7 +2,7 @@
 read_liberty $::env(CHECK_CELLS)
 read_liberty $::env(CHECK_MODEL)
 read_verilog $::env(CHECK_CONTEXT)
-link_design lacewing_board
+link_design $::env(CHECK_NAME)_board
 
 # PORT CONSTRAINTS OF FUNC MODE
 # These repeat the port lines of the func constraints, since those also name

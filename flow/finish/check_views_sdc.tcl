@@ -8,7 +8,7 @@ foreach sram {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
     read_liberty $sram_dir/${sram}_slow_1p08V_125C.lib
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design lacewing
+link_design $::env(CHECK_NAME)
 
 # MODE CONSTRAINTS
 read_sdc $::env(CHECK_SDC)

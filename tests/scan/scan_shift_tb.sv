@@ -1,5 +1,10 @@
 `timescale 1ns/10ps
 
+// The chip under test; the derivative passes its own top.
+`ifndef CHIP_TOP
+`define CHIP_TOP lacewing
+`endif
+
 module scan_shift_tb;
 
     localparam int CHAINS = 9;
@@ -23,7 +28,7 @@ module scan_shift_tb;
     logic        scan_mode = 1'b1;
     logic        scan_en = 1'b1;
 
-    lacewing dut (
+    `CHIP_TOP dut (
         .adc_clk(adc_clk),
         .adc_data(adc_data),
         .adc_chan(adc_chan),

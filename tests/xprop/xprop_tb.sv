@@ -1,5 +1,10 @@
 `timescale 1ns/10ps
 
+// The chip under test; the derivative passes its own top.
+`ifndef CHIP_TOP
+`define CHIP_TOP lacewing
+`endif
+
 module xprop_tb;
 
     // PINS
@@ -19,7 +24,7 @@ module xprop_tb;
     logic        scan_mode = 1'b0;
     logic        scan_en = 1'b0;
 
-    lacewing dut (
+    `CHIP_TOP dut (
         .adc_clk(adc_clk),
         .adc_data(adc_data),
         .adc_chan(adc_chan),
