@@ -19,7 +19,7 @@ all: place
 include tools/flow.mk
 include flow/finish.mk
 include tools/checks.mk
--include tests/bench3.mk
+include tests/bench3.mk
 
 # DERIVATIVE TOP
 # rtl/lacewing5.v is written from rtl/lacewing.v and must match it.

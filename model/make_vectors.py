@@ -1,7 +1,10 @@
 """Expected results of the top-level testbench, from the reference models.
 
 Run from the repository root as ``python3 model/make_vectors.py``. It writes
-tests/cases/bench/*.hex, which the testbench reads with $readmemh. The stimulus
+tests/cases/bench/*.hex, which the testbench reads with $readmemh.
+``python3 model/make_vectors.py --bands 5`` writes tests/cases/bench5/*.hex for
+the five-band derivative's testbench, and ``--bands 3`` tests/cases/bench3/*.hex
+for the same testbench on a three-band build. The stimulus
 (noise, frames, corrections) is generated inside the testbench by the
 generators of the verification plan, and the functions below repeat them.
 """
@@ -74,6 +77,36 @@ SEGMENTS = {
         dict(name="pad", seed=0x00DEC0DE, a0=[0], noise=-64, writes=[], pairs=64, edges=2600),
         dict(name="pad_mid", seed=0x00DEC0DE, a0=[0], noise=-28066, writes=[], pairs=64, edges=2600),
         dict(name="core", seed=0x00DEC0DE, a0=CORE_A0, noise=-55066, writes=[], pairs=64, edges=2600),
+    ],
+}
+
+# The derivative's testbench keeps the edge schedule of these runs with its own
+# seeds. Its bands run lasts until band 4 has stored its first pair, which comes
+# 65,536 band-0 pairs (2,097,152 edges) after the first one.
+DERIVATIVE_HOLD_OPEN = 129 * INTERVAL + 9000
+DERIVATIVE_SEGMENTS = {
+    "latency": [
+        dict(name="open", seed=0x00052345, a0=[0], noise=512, writes=[], pairs=160, edges=6400),
+        dict(name="closed", seed=0x05BEEF01, a0=[0], noise=512,
+             writes=[("LOOP_CTRL", loop_word(1, 1, 3, 4), 8), ("NCO_FREQ_A", 0x04000000, 2048)],
+             pairs=128, edges=5200),
+        dict(name="gains", seed=0x5C0FFEE1, a0=[0], noise=1024,
+             writes=[("NCO_FREQ_B", 0x01234567, 8), ("LOOP_CTRL", loop_word(0, 1, 5, 7), 400)],
+             pairs=128, edges=6200),
+        dict(name="core", seed=0x00050777, a0=CORE_A0, noise=1024, writes=[], pairs=96, edges=4200),
+    ],
+    "workload": [
+        dict(name="workload", seed=0x5EED0005, a0=[0], noise=512,
+             writes=[("LOOP_CTRL", loop_word(1, 1, 3, 4), 8)], pairs=None, edges=14 * INTERVAL),
+    ],
+    "bands": [
+        dict(name="bands", seed=0xBA4D0005, a0=[0], noise=512, writes=[], pairs=None,
+             edges=DERIVATIVE_HOLD_OPEN + 6000),
+    ],
+    "resets": [
+        dict(name="pad", seed=0x05DEC0DE, a0=[0], noise=-64, writes=[], pairs=64, edges=2600),
+        dict(name="pad_mid", seed=0x05DEC0DE, a0=[0], noise=-28066, writes=[], pairs=64, edges=2600),
+        dict(name="core", seed=0x05DEC0DE, a0=CORE_A0, noise=-55066, writes=[], pairs=64, edges=2600),
     ],
 }
 
@@ -154,7 +187,7 @@ def check_stream_edges(stream):
         assert edge == 32 * (k // 2) + 30 + (k & 1) + frontend.EDGE_STREAM, "stream edge off the spec"
 
 
-def segment_candidates(segment):
+def segment_candidates(segment, num_bands=4):
     """List of (a0, samples, trace) for every distinct outcome of the segment."""
     edges = segment["edges"]
     choices = [(a0, landing) for a0 in segment["a0"] for landing in landing_choices(segment["writes"])]
@@ -164,7 +197,7 @@ def segment_candidates(segment):
         words = segment_words(segment["noise"] - a0, edges, segment["seed"])
         writes = [(name, value, start - a0) for name, value, start in segment["writes"]]
         lists = register_lists(writes, landing, edges)
-        trace = frontend.simulate(words, lists["NCO_FREQ_A"], lists["NCO_FREQ_B"], lists["LOOP_CTRL"])
+        trace = frontend.simulate(words, lists["NCO_FREQ_A"], lists["NCO_FREQ_B"], lists["LOOP_CTRL"], num_bands)
         stream = [s for s in trace.stream if s[0] < edges]
         check_stream_edges(stream)
         samples = [(data, chan) for _, data, chan in stream]
@@ -204,19 +237,32 @@ READ_BEFORE = {0: 96, 1: 96, 2: 1024, 3: 1024}
 READ_AFTER = {0: 32, 1: 32, 2: 0, 3: 0}
 
 
-def band_buffers(trace):
-    """Expected frame-buffer windows of each band after its hold, bit 32 marking a word not compared."""
+def band_buffers(trace, num_bands=4, hold_open=HOLD_OPEN, read_before=READ_BEFORE, read_after=READ_AFTER,
+                 markers=False):
+    """Expected frame-buffer windows of each band after its hold, bit 32 marking a word not compared.
+
+    With markers, each band that has not filled its buffer also gets the index
+    of its first unwritten word, where the testbench leaves marker words after
+    reset, and no pair may come near its hold.
+    """
     words = []
-    for band in range(4):
-        hold = HOLD_OPEN + HOLD_SPACING * band + WRITE_FRAME_EDGES + 6
+    for band in range(num_bands):
+        hold = hold_open + HOLD_SPACING * band + WRITE_FRAME_EDGES + 6
         pairs = [(edge, a, b) for edge, number, a, b in trace.bands if number == band]
         count = len([p for p in pairs if p[0] < hold])
         if count >= 1024:
-            first = (count - READ_BEFORE[band]) % 1024
-            length = READ_BEFORE[band] + READ_AFTER[band]
+            first = (count - read_before[band]) % 1024
+            length = read_before[band] + read_after[band]
         else:
-            first = max(count - READ_BEFORE[band], 0)
+            first = max(count - read_before[band], 0)
             length = count - first
+        marker = []
+        if markers:
+            if count < 1024:
+                assert all(abs(p[0] - hold) > HOLD_MARGIN for p in pairs), "pair of band %d near its hold" % band
+                marker = [count]
+            else:
+                marker = [0xFFFF]
         entries = []
         for offset in range(length):
             index = (first + offset) % 1024
@@ -229,7 +275,7 @@ def band_buffers(trace):
                 _, a, b = stored[-1]
                 entries.append((b << 16) | a)
         print(f"bands: band {band} holds {count} pairs, reading {length} from index {first}")
-        words += [first, length] + entries
+        words += [first, length] + marker + entries
     return words
 
 
@@ -263,26 +309,31 @@ TARGET = 3
 PARTIAL_BINS = 64          # band 2 gets corrections and is read back for these bins only
 
 
-def frames_expected():
-    """Settings, window, then per band the saturation flags and the sums read back."""
+def frames_expected(averaged=1, partial=2, seeds=FRAME_SEEDS):
+    """Settings, window, then per band the saturation flags and the sums read back.
+
+    Band averaged gets TARGET passes over all bins and a restart pass, band
+    partial one pass over PARTIAL_BINS bins.
+    """
     window = hann_window()
-    words = [FRAMES_SCALE[1], FRAMES_SCALE[2], TARGET, PARTIAL_BINS, FRAME_SEEDS[1], FRAME_SEEDS[2], RESTART_SCALE]
+    scale = {averaged: FRAMES_SCALE[1], partial: FRAMES_SCALE[2]}
+    words = [scale[averaged], scale[partial], TARGET, PARTIAL_BINS, seeds[averaged], seeds[partial], RESTART_SCALE]
     words += window
-    for band in (1, 2):
-        frame = frame_words(FRAME_SEEDS[band])
+    for band in (averaged, partial):
+        frame = frame_words(seeds[band])
         state = [correction(band, k) << 48 for k in range(512)]
-        repeats = TARGET if band == 1 else 1
+        repeats = TARGET if band == averaged else 1
         flags = []
         for number in range(repeats):
-            out = transform.transform(frame, window, state, FRAMES_SCALE[band], 0, restart=(number == 0))
+            out = transform.transform(frame, window, state, scale[band], 0, restart=(number == 0))
             state = out["accum"]
             flags.append(out["saturated"])
         final = state
-        again = transform.transform(frame, window, state, RESTART_SCALE if band == 1 else FRAMES_SCALE[band], 0,
+        again = transform.transform(frame, window, state, RESTART_SCALE if band == averaged else scale[band], 0,
                                     restart=True)
         flags.append(again["saturated"])
         print(f"frames band {band}: saturation per pass {flags}")
-        bins = 512 if band == 1 else PARTIAL_BINS
+        bins = 512 if band == averaged else PARTIAL_BINS
         words.append(sum(int(flag) << number for number, flag in enumerate(flags)))
         for k in range(bins):
             words += [final[k] & MASK32, final[k] >> 32]
@@ -293,8 +344,8 @@ def frames_expected():
 
 # OUTPUT
 
-def write_hex(name, words, note, width=8):
-    path = os.path.join(OUT, name + ".hex")
+def write_hex(folder, name, words, note, width=8):
+    path = os.path.join(folder, name + ".hex")
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
         handle.write(f"// {note}\n")
@@ -303,28 +354,55 @@ def write_hex(name, words, note, width=8):
     print(f"{path}: {len(words)} words")
 
 
-def main():
-    os.makedirs(OUT, exist_ok=True)
-    only = sys.argv[1:]
+# The derivative's testbench averages its top band and loads band 1 for a partial pass.
+DERIVATIVE_FRAME_SEEDS = {1: 0x00F1A5E1, 2: 0x00F2A5E2, 4: 0x00F4A5E4}
+DERIVATIVE_READ_BEFORE = {0: 96, 1: 96, 2: 1024, 3: 1024, 4: 1024}
+DERIVATIVE_READ_AFTER = {0: 32, 1: 32, 2: 0, 3: 0, 4: 0}
 
-    for run, segments in SEGMENTS.items():
+
+def main():
+    arguments = sys.argv[1:]
+    num_bands = 4
+    if arguments[:1] == ["--bands"]:
+        if len(arguments) < 2 or arguments[1] not in ("3", "4", "5"):
+            sys.exit("usage: make_vectors.py [--bands 3|4|5] [RUN ...]")
+        num_bands = int(arguments[1])
+        arguments = arguments[2:]
+    only = arguments
+    if num_bands == 4:
+        folder = OUT
+        segments_of = SEGMENTS
+    else:
+        folder = os.path.join(ROOT, "tests", "cases", f"bench{num_bands}")
+        segments_of = DERIVATIVE_SEGMENTS
+    os.makedirs(folder, exist_ok=True)
+
+    for run, segments in segments_of.items():
         if only and run not in only:
             continue
         words = [len(segments)]
         traces = []
         for segment in segments:
-            outcomes = segment_candidates(segment)
+            outcomes = segment_candidates(segment, num_bands)
             print(f"{run}/{segment['name']}: {len(outcomes)} distinct outcomes")
             words += stream_words(segment, outcomes)
             traces.append(outcomes[0][2])
         if run == "bands":
             words += first_transform_intervals(traces[0])
-            words += band_buffers(traces[0])
+            if num_bands == 4:
+                words += band_buffers(traces[0])
+            else:
+                words += band_buffers(traces[0], num_bands, DERIVATIVE_HOLD_OPEN, DERIVATIVE_READ_BEFORE,
+                                      DERIVATIVE_READ_AFTER, markers=True)
         # bit 32 of the bands file marks a frame-buffer word that is not compared
-        write_hex(run, words, f"stream segments of the {run} run", width=9 if run == "bands" else 8)
+        write_hex(folder, run, words, f"stream segments of the {run} run", width=9 if run == "bands" else 8)
 
     if not only or "frames" in only:
-        write_hex("frames", frames_expected(),
+        if num_bands == 4:
+            words = frames_expected()
+        else:
+            words = frames_expected(num_bands - 1, 1, DERIVATIVE_FRAME_SEEDS)
+        write_hex(folder, "frames", words,
                   "settings, window, then per band the saturation flags, the sums at the target and after a restart")
 
 
