@@ -8,7 +8,9 @@ edge, and is controlled by a host over SPI on the north edge. The host writes
 registers and memories, starts and averages transforms, and reads the
 per-bin cross-spectra back. This note gives what is seen at the pins, the SPI
 frames, the register and memory map, and the outcome wherever two requests
-meet. Numbers are for ``NUM_BANDS`` = 4.
+meet. Numbers are for the four-band chip ``lacewing`` (``NUM_BANDS`` = 4).
+The five-band derivative ``lacewing5`` has the same pins, frames and map,
+and adds band 4 as the section Band count gives it.
 
 Ports
 =====
@@ -302,6 +304,12 @@ Addresses are 15-bit word addresses. Words are 32 bits.
    * - 0x3000-0x31FF
      - window w[addr[8:0]]
      - [15:0] w, unsigned, [31:16] read as 0
+   * - 0x5000-0x53FF
+     - frame buffer of band 4, index addr[9:0] (five bands)
+     - as for 0x1000
+   * - 0x6000-0x63FF
+     - accumulator of band 4, bin addr[9:1], half addr[0] (five bands)
+     - as for 0x2000
    * - all others
      - unmapped
      -
@@ -316,6 +324,34 @@ A write to half 1 sets only the correction (data bits 31:16) under the
 macro's bit mask, and data bits 15:0 are ignored. A write to half 0 is
 refused by the host interface, never reaches the memory, and sets
 STATUS.ACCUM_REFUSED. Sums can be cleared only by a restart.
+
+Band count
+----------
+
+The chip is built with 3, 4 or 5 bands, and ID bits 7:0 read the count. The
+memory band is {addr[14], addr[11:10]} in regions 1, 2, 5 and 6 (addr[13:12]
+1 for a frame buffer, 2 for an accumulator), so bands 0 to 3 keep their
+four-band addresses and band 4 lies at 0x5000 and 0x6000. The registers of
+band b lie at 0x010 + 4b, so band 4's are 0x020 to 0x023.
+
+Every address of a band that the chip lacks is unmapped, as any other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip
+     - Unmapped band addresses
+   * - five bands (``lacewing5``)
+     - none
+   * - four bands (``lacewing``)
+     - band 4: 0x020-0x023, 0x5000-0x53FF, 0x6000-0x63FF
+   * - three bands
+     - band 3: 0x01C-0x01F, 0x1C00-0x1FFF, 0x2C00-0x2FFF, and band 4's
+
+A write to one of them changes nothing, and a read returns 0. Both set
+STATUS.BAD_ADDRESS when they count for the flags (see STATUS), also while the
+core is down. The IRQ bits of a band that the chip lacks read as 0 and
+ignore writes.
 
 Registers
 =========
@@ -475,16 +511,16 @@ IRQ_STATUS and IRQ_ENABLE
    * - Bits
      - Field
      - Set by
-   * - b (3:0)
+   * - b (3:0, 4:0 at five bands)
      - TRANSFORM_DONE[b]
      - a transform of band b ended
-   * - 8 + b (11:8)
+   * - 8 + b (11:8, 12:8)
      - AVERAGE_DONE[b]
      - the frame count of band b reached its non-zero target
-   * - 16 + b (19:16)
+   * - 16 + b (19:16, 20:16)
      - START_REFUSED[b]
      - a START of band b came while one waited
-   * - 24 + b (27:24)
+   * - 24 + b (27:24, 28:24)
      - SATURATED[b]
      - a value of the transform of band b saturated
    * - 31

@@ -24,44 +24,59 @@ around the core module ``lacewing_core``. Some 40,000 cells and 11 SRAMs fit
 one place-and-route run, a single level keeps the whole IR-drop budget for the
 chip, and timing needs no stitching across a boundary.
 
-The number of bands is the parameter ``NUM_BANDS`` of the top ``lacewing``,
-set to 4, and the design can also be built with 3. Each band has a frame buffer
-and an accumulator macro, and the engine has two banks and a window macro, so
-the chip holds 2 x NUM_BANDS + 3 macros. Band b runs at 3.125 MHz / 16^b per
-channel, and its bins lie 1/1,024 of that apart.
+The number of bands is the parameter ``NUM_BANDS`` of the chip top, from 3
+to 5. We build two chips from one RTL: ``lacewing`` with four bands, the chip
+of releases 1.0 to 1.1, and the derivative ``lacewing5`` with five, for users
+who need the lowest bins. The derivative's top ``rtl/lacewing5.v`` is written
+from ``rtl/lacewing.v`` by ``scripts/derive_top.py``, so both chips have the
+same pads and instance names. Each band has a frame buffer and an
+accumulator macro, and the engine has two banks and a window macro, so a chip
+holds 2 x NUM_BANDS + 3 macros. Band b runs at 3.125 MHz / 16^b per channel,
+and its bins lie 1/1,024 of that apart.
 
 .. list-table::
    :header-rows: 1
 
    * - NUM_BANDS
+     - Chip
      - Macros
      - Bin spacing of the lowest band
      - Cells at synthesis
    * - 3
+     - none built, bench only
      - 9
      - 11.9 Hz
-     - 37,603
+     - 37,250
    * - 4
+     - ``lacewing``
      - 11
-     - 0.75 Hz
-     - 39,127
+     - 0.745 Hz
+     - 38,917
+   * - 5
+     - ``lacewing5``
+     - 13
+     - 0.047 Hz
+     - 40,374
 
-Five bands are not supported, although the plan allowed them. The host reaches
-a band's frame buffer and accumulator through a band field of two bits in the
-word address (addr[11:10], Address map section of the Lacewing-PNA interface),
-so a fifth band would have no host address. Room for it would move the memory
-regions of the four-band map, and that map is kept frozen. Elaboration
-therefore stops with an error for any value other than 3 or 4.
+The host reaches bands 0 to 3 through addr[11:10] and band 4 through addr[14]
+of the word address (Address map section of the Lacewing-PNA interface), so
+the four-band map stays as it was and band 4 takes space that was unmapped.
+Elaboration stops with an error outside 3 to 5 bands. Band 4 adds one stage
+of the band decimator, its frame buffer, its accumulator, its four registers
+and its slot in the schedule (transform unit, section Schedule), and nothing
+else changes with the count.
 
-The cell counts come from the synthesis script at commit ``33cb142``, run with
-the top parameter set to each value. The testbench is written for four bands
-and takes no parameter. A copy of it with the band count, the ID value and the
-top parameter set to 3 passes its latency, bands, frames and scan runs. Its
-workload, host and resets runs fail only on checks that address band 3, which
-a three-band chip does not have.
+- The cell counts come from the synthesis script at commit ``b59a6fb``, with
+  the top parameter set to each value.
+- At four bands the synthesized netlist is byte for byte that of release 1.1,
+  because band 4's address decode stands in generate branches that fewer bands
+  leave out. The four-band chip therefore keeps its release 1.1 layout.
+- The locked testbench is the four-band chip's. The derivative has a bench of
+  its own (``tb/lacewing5_tb.sv``), which sign-off runs at five bands and
+  ``make bench-3`` runs on the RTL at three.
 
-The floorplan below is drawn for four bands. Another value needs new macro
-rows.
+The floorplan section gives the four-band chip's floorplan and then the
+derivative's.
 
 The units and their sizes are listed below. The plan's counts were
 estimates. The first synthesis gave the counts in the last column, with 6,389
@@ -888,6 +903,98 @@ The floorplan keeps these rules:
 - Macros lie on the manufacturing grid (0.005 um), in R0 or MX only.
 - Signals route on Metal5 and below. The supply grid uses TopMetal1 and
   TopMetal2, and Metal5 only over the macros.
+
+Floorplan of lacewing5
+----------------------
+
+The derivative keeps the four-band chip's pads, pad order, grid, clock tree,
+scan and repair scripts, and has its own outline and macro script
+(``flow/lacewing5.mk``, ``flow/lacewing5/macros.tcl``). It holds five frame
+buffers (``u_frame[0]`` to ``u_frame[4]``) and five accumulators
+(``u_accum[0]`` to ``u_accum[4]``), 13 macros of 1.798 mm2.
+
+We size its die with ``scripts/die_size.tcl`` at five bands. The cell area
+was taken as 0.825 mm2, the four-band chip's 0.782 mm2 routed area grown by
+the 0.033 mm2 that synthesis adds for band 4. The script rounds the die width
+to the nearest 10 um, which for four bands gives the same die as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - macro area, 13 macros
+     - 1.798 mm2
+   * - cell area, estimate
+     - 0.825 mm2
+   * - core area at 52%
+     - 5.044 mm2
+   * - die, width rounded to 10 um
+     - 2,500 x 3,500 um, 8.750 mm2 (goal at most 8.850 mm2)
+   * - core box
+     - (349.92, 351.54) to (2,149.92, 3,148.74) um
+   * - core
+     - 1,800.00 x 2,797.20 um, 740 rows
+   * - utilization, final layout
+     - 52.3%, with 0.836 mm2 of cells
+
+We place the macros from the data flow, as on the four-band chip.
+
+- Transform group, south. The two banks, ``u_frame[0]`` to ``u_frame[2]``
+  and the window keep their places around the 450 um channel of the butterfly
+  and multiplier loop. The wider core leaves the upper row's two gaps at
+  225 um.
+- Frame buffers of bands 3 and 4. ``u_frame[3]`` and ``u_frame[4]`` stand in
+  a row of their own above the east half of the transform group, pins down
+  (R0) into a 150 um channel. The engine reads them through the upper row's
+  gaps, and the band decimator writes them once in 131,072 cycles or less
+  often, so the reads set their place.
+- Averager group, north. The two pairs of the four-band chip stay around the
+  150 um averager channel. ``u_accum[4]`` stands below the east pair with its
+  pins up, in a second 150 um channel, which its wires reach through the
+  231 um gap between the pairs.
+- Front end, west. The oscillators, mixers, CIC decimators, CORDIC, tracking
+  loop and band decimator run in every cycle. We hold them in the open core
+  west of ``u_frame[3]``, between the upper transform row and the averager
+  group (887 x 1,178 um beside the ADC pads), by a placement region during
+  global placement (``flow/lacewing5/front_region.tcl``). The region is
+  released after global placement (``flow/lacewing5/front_release.tcl``),
+  because buffers that the later steps add join no region and would be kept
+  out of it. In a first run that kept the region, the reset net into the
+  front end became a chain of 50 buffers, and ``rst_n`` missed its 10 ns bound
+  by 0.01 ns in shift mode.
+
+The four-band chip's CIC decimator had settled in the channel between
+``u_frame[0]`` and ``u_window``, which raised its worst supply EM ratio from
+0.381 to 0.534 in release 1.1. The derivative's front end stays out of every
+channel between macros, and its drop maps show where the hot spot lies (Grid
+as built).
+
+.. image:: ../runs/lacewing5_floorplan.png
+   :width: 400
+
+The derivative's floorplan with the macros and pads named
+(``runs/lacewing5_floorplan.png``, drawn by ``make picture-final
+DESIGN=lacewing5`` from its final DEF).
+
+The script gives these fits for the derivative's core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Value
+   * - top of the band 3 and 4 frame row above the core's south edge
+     - 1,609 um
+   * - east stack, frame row to the north edge with halos and channels
+     - 2,523 um of 2,797 um
+   * - open area of the front end
+     - 887 x 1,178 um
+   * - gap between the upper ``u_accum`` pair
+     - 231 um
+
+The floorplan rules above hold for the derivative too, and
+``scripts/check_floorplan.py`` reads its settings from ``flow/lacewing5.mk``.
 
 Power grid
 ==========

@@ -837,3 +837,75 @@ Regenerating the vectors
 latency`` one run's file. The bench and the generator share the segment
 schedule (noise seeds, the edges of resets and timed writes), so a change on
 one side needs the same change on the other.
+
+The derivative's testbench
+==========================
+
+The five-band derivative ``lacewing5`` has a self-checking bench of its own,
+``lacewing5_tb`` in ``tb/lacewing5_tb.sv`` with its runs in
+``tb/lacewing5_tb_runs.sv``, written from the specification and the
+interface like the locked one. It instantiates ``lacewing5`` as ``dut`` and
+has the same seven runs and the same ``FIGURE`` names, so the locked goals
+of ``signoff/lacewing5.limits.toml`` apply to it. ``+bands=5`` (the
+default) or ``+bands=3`` selects the expectations and the vector folder,
+``tests/cases/bench5`` or ``tests/cases/bench3``, which ``python3
+model/make_vectors.py --bands 5`` and ``--bands 3`` write. The default call
+still writes ``tests/cases/bench`` byte for byte.
+
+- workload: all five bands, the transform, the averager and the stream
+  busy, with the busy stretch's bounds printed for power.
+- bands: band 4's first decimated pair against the model, with marker
+  words that show exactly one pair was stored, and every band's frame
+  buffer read at its addresses, band 4's at 0x5000.
+- frames: band 4's spectrum from host-loaded frames at 0x5000 and 0x6000,
+  three averaged passes, a restart, SATURATED[4] and AVERAGE_DONE[4].
+- host: the five-band map, band 4's registers at 0x020 to 0x023 and its IRQ
+  bits, and every band started, counted and restarted. At three bands the
+  same run checks that band 3's and band 4's addresses are unmapped.
+- latency, resets and scan as on the four-band bench.
+
+We run it in sign-off at five bands (``signoff/lacewing5.toml``), and at
+three bands on the RTL with ``make bench-3``, which writes a three-band copy
+of the top with ``scripts/derive_top.py --bands 3`` and builds the bench with
+the simulator of sign-off's bench check. The five-band top run with
+``+bands=3`` fails 6 of 7 runs there (the ID, the IRQ enable bits, the
+register at 0x020 and the slot of a host start), which shows that the check
+can fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result (``signoff run signoff/lacewing5.toml --only lock,design,bench,mutants,coverage``)
+     - Value
+   * - runs
+     - 7 of 7 BENCH PASS, 23.3 s of RTL simulation
+   * - figures
+     - latency 24 cycles, spread 0, transform 6,182, band service 14,340
+   * - coverage
+     - lines 98.5%, branches 98.5%
+   * - mutants
+     - 30 of 30, and 19 of 20 in control logic (bars 26 and 14)
+
+The control draw leaves one survivor, ``active_restart`` stuck at 0
+(``xform_schedule.v``). It changes no output in functional mode, because a
+restart pass always finds the frame count already cleared (see Not checked).
+The restart proof under Mutants, run again at five bands on a scratch copy,
+passed by k-induction, and it rests on the two engine assumptions given there.
+An earlier draw left band 2's RESTART stuck at 0, which nothing at five bands
+restarted; the host run now restarts every band and catches it.
+
+Not checked on the derivative:
+
+- Band 4's later outputs, its saturation and a full band-4 frame buffer.
+  Band 4 stores one pair in 2,097,152 cycles, and its scheduled transform
+  (interval 2 mod 65,536, after 1,024 pairs) lies about 2.1e9 cycles out, so
+  its slot is seen only held and unused.
+- Bands 2 and 3 store 259 and 16 pairs and never fill, and only intervals 0
+  to 129 are reached, so the upper bits of the interval counter and its wrap
+  are not reached.
+- Band 4's sums from live data. Its transforms in the workload run use
+  power-up frame contents, and their sums are not compared.
+- A band-4 pass that writes a wrong accumulator is caught only through band
+  3's 8 marker words and the band-1 and band-4 comparisons.
+- ``make bench-3`` runs on the RTL with the kit's cell and SRAM models. No
+  gate-level run was made at three bands.
