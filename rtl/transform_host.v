@@ -108,18 +108,41 @@ module transform_host #(
         .gclk(data_clock)
     );
 
-    always @(posedge data_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            hm_rdata <= 32'd0;
-        end else begin
-            case (source)
-                3'd1: hm_rdata <= frame_word[32*source_band +: 32];
-                3'd2: hm_rdata <= accum_word[64*source_band +: 32];
-                3'd3: hm_rdata <= accum_word[64*source_band + 32 +: 32];
-                3'd4: hm_rdata <= {16'd0, window_word};
-                default: hm_rdata <= 32'd0;
-            endcase
+    generate
+        if (NUM_BANDS > 4) begin : g_padded_read
+            // The band index has room for eight bands. The words are padded with
+            // zeros to that size, so that an index past the last band reads 0.
+            wire [255:0] frame_padded = {{(32*(8-NUM_BANDS)){1'b0}}, frame_word};
+            wire [511:0] accum_padded = {{(64*(8-NUM_BANDS)){1'b0}}, accum_word};
+
+            always @(posedge data_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    hm_rdata <= 32'd0;
+                end else begin
+                    case (source)
+                        3'd1: hm_rdata <= frame_padded[32*source_band +: 32];
+                        3'd2: hm_rdata <= accum_padded[64*source_band +: 32];
+                        3'd3: hm_rdata <= accum_padded[64*source_band + 32 +: 32];
+                        3'd4: hm_rdata <= {16'd0, window_word};
+                        default: hm_rdata <= 32'd0;
+                    endcase
+                end
+            end
+        end else begin : g_direct_read
+            always @(posedge data_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    hm_rdata <= 32'd0;
+                end else begin
+                    case (source)
+                        3'd1: hm_rdata <= frame_word[32*source_band +: 32];
+                        3'd2: hm_rdata <= accum_word[64*source_band +: 32];
+                        3'd3: hm_rdata <= accum_word[64*source_band + 32 +: 32];
+                        3'd4: hm_rdata <= {16'd0, window_word};
+                        default: hm_rdata <= 32'd0;
+                    endcase
+                end
+            end
         end
-    end
+    endgenerate
 
 endmodule
