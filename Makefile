@@ -37,16 +37,18 @@ early: $(LACEWING_BUILD)/placed.def
 # LANDING CHECK
 # For each chip, sources and bench first, then the flow through placement with
 # its equivalence, early sign-off and the floorplan and scan rules. The
-# derivative's bench also runs at three bands.
-test:
-	$(MAKE) derived-top
-	$(SIGNOFF) run signoff/lacewing.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) flow-ci DESIGN=lacewing
-	$(MAKE) early DESIGN=lacewing
-	$(SIGNOFF) run signoff/lacewing5.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) bench-3
-	$(MAKE) flow-ci DESIGN=lacewing5
-	$(MAKE) early DESIGN=lacewing5
+# derivative's bench also runs at three bands, beside the four-band chip's
+# checks, with which it shares no file.
+.PHONY: test-chip-lacewing test-chip-lacewing5
+
+test: derived-top
+	$(MAKE) -j 2 --output-sync=target test-chip-lacewing bench-3
+	$(MAKE) test-chip-lacewing5
+
+test-chip-lacewing test-chip-lacewing5: test-chip-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) -j 1 flow-ci DESIGN=$*
+	$(MAKE) -j 1 early DESIGN=$*
 
 # PROJECT LAYOUT CHECKS
 # They read the files of the last whole sign-off run.

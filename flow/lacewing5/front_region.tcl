@@ -35,3 +35,17 @@ if {$members == 0} {
     utl::error FLW 502 "no front-end instance matches the region's modules"
 }
 utl::info FLW 503 "front-end region holds $members instances"
+
+# CLOCK TRUNK ROOT
+# The front end's region reaches the core's west edge beside the adc_clk pad,
+# where the tree puts the trunk's three first buffers. A soft blockage keeps
+# global placement from packing logic round them, so that the trunk's vias
+# find room for their second cut at the rule's spacing. Legalization may
+# still place buffers there.
+set root_margin [expr {round(40.0 * $dbu)}]
+set root_depth [expr {round(60.0 * $dbu)}]
+set clock_pin [[[$block findInst u_pad_adc_clk] findITerm p2c] getBBox]
+set root_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
+set root_blockage [odb::dbBlockage_create $block [$core xMin] [expr {$root_y - $root_margin}] \
+    [expr {[$core xMin] + $root_depth}] [expr {$root_y + $root_margin}]]
+$root_blockage setSoft
