@@ -936,7 +936,7 @@ to the nearest 10 um, which for four bands gives the same die as before.
    * - core
      - 1,800.00 x 2,797.20 um, 740 rows
    * - utilization, final layout
-     - 52.3%, with 0.836 mm2 of cells
+     - 52.2%, with 0.830 mm2 of cells
 
 We place the macros from the data flow, as on the four-band chip.
 
@@ -963,6 +963,11 @@ We place the macros from the data flow, as on the four-band chip.
   out of it. In a first run that kept the region, the reset net into the
   front end became a chain of 50 buffers, and ``rst_n`` missed its 10 ns bound
   by 0.01 ns in shift mode.
+- Clock trunk root. The region reaches the core's west edge beside the
+  ``adc_clk`` pad, where the tree puts the trunk's first three buffers. A
+  soft blockage of 60 x 80 um there keeps global placement from packing the
+  front end round them, so that every trunk via finds room for its second
+  cut at the trunk rule's spacing.
 
 The four-band chip's CIC decimator had settled in the channel between
 ``u_frame[0]`` and ``u_window``, which raised its worst supply EM ratio from

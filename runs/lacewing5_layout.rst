@@ -77,3 +77,48 @@ while the fresh extraction of the same database read +0.07 and +0.34 ns and
 sign-off +0.368 ns on run 2. The stage's own comment says that its closing
 report rests on those working parasitics; the flow's timing reports and
 sign-off extract afresh, and they agree.
+
+Run 3: equivalence and the trunk's root
+---------------------------------------
+
+The project's own equivalence check of run 2 (``make equivalence-final
+DESIGN=lacewing5``) ended inconclusive, with the transform's host read word
+(``u_core.u_xform.u_host.hm_rdata``) among the suspects. At five bands the
+read index has three bits, and an index past band 4 read beyond the frame
+and accumulator words, an unknown in the RTL. Sign-off's own equivalence had
+passed. The read now takes words padded to eight bands at five bands only
+(commit ``c5366fa``), and the synthesized netlist was then proved equivalent
+in about 2 minutes. The four-band netlist stayed byte for byte release
+1.1's.
+
+The new netlist was laid out again, and the trunk via stage stopped::
+
+    [ERROR FLW-0536] no two-cut via at (365.28, 1683.78) on Via1 keeps the trunk rule's spacing:
+    Via1_DC1L Metal2 landing 0.000 um from net u_core.u_front.u_cic._1731_
+
+The front end's region reaches the core's west edge beside the ``adc_clk``
+pad, where the tree puts the trunk's first three buffers, and the CIC
+decimator's logic was packed round them. A soft placement blockage of
+60 x 80 um at the pad now keeps global placement off that spot
+(``flow/lacewing5/front_region.tcl``). The stage then gave all 10 trunk vias
+a second cut with no router marker, and Metal2 kept over 5 um to any other
+net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, ``5_route``)
+     - Run 2
+     - Run 3
+   * - setup, func and shift, slow corner
+     - +0.34 and +0.797 ns
+     - +0.822 and +2.671 ns
+   * - hold, slow and fast corner
+     - +0.346 and +0.116 ns
+     - +0.353 and +0.112 ns
+   * - trunk vias with two cuts
+     - 13 of 13
+     - 10 of 10
+   * - utilization, final
+     - 52.3%
+     - 52.2% (0.830 mm2 of cells)
