@@ -596,3 +596,25 @@ layout at commit ``c4c782d`` they gave: clock trunk PASS (figures above),
 ``scan: PASS, 9 chains flushed`` (chains 0 to 7 of 781 or 782 flops, chain 8
 of 143) and ``xprop: PASS`` with 0 unknown samples on the RTL and on the
 final netlist.
+
+The five-band derivative
+------------------------
+
+``make own-checks DESIGN=lacewing5`` runs the same scripts on the
+derivative's build (``build/lacewing5/``) and its whole sign-off run
+(``build/signoff/lacewing5/``). Two checks are the derivative's own.
+
+- ``python3 scripts/derive_top.py --check`` (``make derived-top``, in ``make
+  test``) fails when ``rtl/lacewing5.v`` is not what the script writes from
+  ``rtl/lacewing.v``. It was seen to fail on a copy with one line appended.
+- ``make bench-3`` builds the derivative's bench on a three-band copy of its
+  top and fails unless all seven runs end with ``BENCH PASS``. Given the
+  five-band top with ``+bands=3`` it failed 6 of 7 runs.
+
+On the derivative's layout at commit ``efae3ec``: equivalence of the final
+netlist EQUIVALENT, ``scan: PASS, 9 chains flushed`` (chains 0 to 7 of 841
+or 842 flops, chain 8 of 143), ``xprop: PASS`` on the RTL and the final
+netlist, supply EM 0.384, clock trunk PASS (2.000 times, two cuts in all 10
+vias, 0.232 of the limit, spacing 1.286 times the rule), floorplan rules
+pass at 52.2%, views 0 checks failed, pinout PASS and ECO compare PASS (no
+instance, pin or connection changed by the trunk via stage).

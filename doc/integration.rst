@@ -10,8 +10,12 @@ sealed modules that run continuously for 15 years at junction temperatures up
 to 125 C, which is why every supply wire was sized against a derated current
 limit.
 
-These notes describe release 1.1 (commit ``3138bc7``), whose die is
-2,380 x 3,332 um, signed off from a clean build (``runs/release_1_1.rst``).
+These notes describe release 1.2, which holds two chips built from one RTL:
+the four-band chip ``lacewing``, unchanged from release 1.1 (commit
+``3138bc7``), and the five-band derivative ``lacewing5`` for users who need
+the lowest bins (section The five-band derivative). Both are signed off from
+a clean build (``runs/release_1_2.rst``). Unless a section says otherwise,
+the figures are the four-band chip's, whose die is 2,380 x 3,332 um.
 Release 1.1 is laid out anew from an RTL with more gated clocks, which bring
 the peak workload's power from 55.88 mW to 48.95 mW. The die, the pad ring,
 the pinout, the macros' places and every port's timing requirement are
@@ -423,12 +427,67 @@ These were not checked:
 - the unclocked ports ``rst_n`` and ``irq``, and shift mode, which has no
   model
 
+The five-band derivative
+========================
+
+``lacewing5`` is the four-band chip with NUM_BANDS = 5: a fifth band, 16
+times slower than band 3, whose bins lie 0.047 Hz apart. Its pins, pad cells,
+pad order and edges, port timing, resets, clocks, scan chains, SPI frames and
+register map are the four-band chip's, and band 4 takes address space that
+the four-band chip leaves unmapped (section Band count of the interface).
+Its ID register reads 0x4C57_0105. Software that reads bits 7:0 of ID can
+serve both chips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lacewing``
+     - ``lacewing5``
+   * - die
+     - 2,380 x 3,332 um
+     - 2,500 x 3,500 um
+   * - SRAM macros
+     - 11
+     - 13
+   * - bond pad centres
+     - Lacewing-PNA pinout
+     - Lacewing-PNA lacewing5 pinout (``doc/pinout_lacewing5.rst``)
+   * - closest bond pads, east edge
+     - 89.0 um
+     - 94.0 um
+   * - power of the busy stretch, typical corner
+     - 48.95 mW, 17.90 mW of it in the pads
+     - 49.81 mW, 18.11 mW of it in the pads
+   * - supply to size for, 1.25 times the busy stretch
+     - 61.2 mW
+     - 62.3 mW
+
+The bond pads keep their order and edges, but the larger die moves every
+centre, so the derivative needs a bond diagram of its own. The power comes
+from the derivative's whole sign-off at commit ``efae3ec``, and its IR drop,
+supply EM and clock trunk figures are in the power integrity notes, section
+The five-band derivative.
+
+``make views DESIGN=lacewing5`` writes the derivative's views into
+``build/lacewing5/views/``, named after its top: ``lacewing5.gds``,
+``lacewing5.lef``, ``lacewing5.v``, ``lacewing5.pg.v``,
+``lacewing5_nom.spef``, ``lacewing5_max.spef``, ``lacewing5_min.spef``,
+``lacewing5_slow.lib``, ``lacewing5_typ.lib``, ``lacewing5_fast.lib``,
+``lacewing5_func.sdc`` and ``lacewing5_shift.sdc``. They are made as the
+four-band chip's, with the same derate caveat. ``make check-views
+DESIGN=lacewing5`` passed every check on the views of the record run's
+layout: 181,099 instances and 41 ports in both netlists, 68 pin shapes in
+the abstract, the parasitics of all 48,738 nets within 0.1 fF of sign-off's,
+and the 68 port slacks of each corner's model in its board within 0.03 ns of
+sign-off's.
+
 Open items
 ==========
 
-The README gives the sign-off status of the layout that these notes
-describe, and ``runs/release_1_1.rst`` the release runs. These weaknesses stay
-as they are:
+The README gives the sign-off status of both chips, and
+``runs/release_1_2.rst`` the release runs. These weaknesses stay as they are,
+for both chips:
 
 - The 5% derate must be applied to the models by the integrator, because
   the model writer leaves it out of the delay arcs, as described above.

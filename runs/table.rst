@@ -152,3 +152,30 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 1
      - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 48.955 mW
      - 0.785
+   * - ``lacewing5_region_kept`` (derivative, front-end region through the flow)
+     - 7fd5f54 (before)
+     - ECO
+     - +0.07 (shift -0.011, ``rst_n``)
+     - n/a
+     - +0.062
+     - 218
+     - 0 (router)
+     - n/a
+   * - ``lacewing5_region_released`` (region released after global placement)
+     - 7fd5f54
+     - final; sign-off timing, logic, placement, routing, grid
+     - sign-off +0.368
+     - 0.000
+     - sign-off +0.115
+     - not kept
+     - 0 (router)
+     - 0.836
+   * - ``lacewing5_trunk_root`` (padded host read, soft blockage at the trunk root, ``--record``)
+     - efae3ec
+     - whole sign-off with the extra rules, own checks
+     - sign-off +0.809
+     - 0.000
+     - sign-off +0.110
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS; 49.809 mW
+     - 0.830
