@@ -56,21 +56,27 @@ and its bins lie 1/1,024 of that apart.
      - ``lacewing5``
      - 13
      - 0.047 Hz
-     - 40,374
+     - 40,400
 
 The host reaches bands 0 to 3 through addr[11:10] and band 4 through addr[14]
 of the word address (Address map section of the Lacewing-PNA interface), so
 the four-band map stays as it was and band 4 takes space that was unmapped.
 Elaboration stops with an error outside 3 to 5 bands. Band 4 adds one stage
 of the band decimator, its frame buffer, its accumulator, its four registers
-and its slot in the schedule (transform unit, section Schedule), and nothing
-else changes with the count.
+and its slot in the schedule, and nothing else changes with the count. The
+interval counter grows to 16 bits, and band 4 is transformed at offset 8,192
+of the intervals numbered 2 mod 65,536, that is once for every 512 new
+pairs at 50% overlap, as every band is. No slot of bands 1 to 3 falls in
+those intervals (transform unit, section Schedule). So every
+interval still holds at most two transforms, and each band is served within
+16,384 cycles in any alignment of the five bands' frames.
 
-- The cell counts come from the synthesis script at commit ``b59a6fb``, with
-  the top parameter set to each value.
+- The cell counts come from the synthesis script at commit ``c5366fa``, with
+  the top parameter set to each value (the script's own count, in which
+  sign-off's size check finds 40,360 cells at five bands).
 - At four bands the synthesized netlist is byte for byte that of release 1.1,
-  because band 4's address decode stands in generate branches that fewer bands
-  leave out. The four-band chip therefore keeps its release 1.1 layout.
+  because band 4's address decode and the host port's padded read word stand
+  in generate branches that fewer bands leave out. The four-band chip therefore keeps its release 1.1 layout.
 - The locked testbench is the four-band chip's. The derivative has a bench of
   its own (``tb/lacewing5_tb.sv``), which sign-off runs at five bands and
   ``make bench-3`` runs on the RTL at three.
