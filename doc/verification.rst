@@ -864,8 +864,8 @@ still writes ``tests/cases/bench`` byte for byte.
   same run checks that band 3's and band 4's addresses are unmapped.
 - latency, resets and scan as on the four-band bench.
 
-We run it in sign-off at five bands (``signoff/lacewing5.toml``), and at
-three bands on the RTL with ``make bench-3``, which writes a three-band copy
+Sign-off runs it at five bands (``signoff/lacewing5.toml``), and ``make
+bench-3`` runs it at three bands on the RTL. That target writes a three-band copy
 of the top with ``scripts/derive_top.py --bands 3`` and builds the bench with
 the simulator of sign-off's bench check. The five-band top run with
 ``+bands=3`` fails 6 of 7 runs there (the ID, the IRQ enable bits, the

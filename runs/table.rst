@@ -177,5 +177,23 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 0.000
      - sign-off +0.110
      - 0
-     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS; 49.809 mW
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS (plain); 49.809 mW
+     - 0.830
+   * - ``release_1_2`` four-band chip (clean build, ``make signoff``, then the release bars)
+     - 7e54a2a
+     - sign-off, own checks, release
+     - sign-off +0.570
+     - 0.000
+     - sign-off +0.109
+     - 1
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 48.955 mW
+     - 0.785
+   * - ``release_1_2`` derivative (clean build, ``make signoff DESIGN=lacewing5``, then the release bars)
+     - 7e54a2a
+     - sign-off, own checks, release
+     - sign-off +0.809
+     - 0.000
+     - sign-off +0.110
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS (plain); 49.809 mW
      - 0.830
