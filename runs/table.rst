@@ -177,7 +177,7 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 0.000
      - sign-off +0.110
      - 0
-     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS (plain); 49.809 mW
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS; 49.809 mW
      - 0.830
    * - ``release_1_2`` four-band chip (clean build, ``make signoff``, then the release bars)
      - 7e54a2a
