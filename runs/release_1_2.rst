@@ -90,8 +90,8 @@ Verdicts
    * - ``signoff run signoff/lacewing5.toml --release -j 7``, second build
      - ``7e54a2a``
      - 19:16 UTC
-     - running
-     - not yet given
+     - 57 min
+     - SIGNOFF PASS, 31 passed, exit 0
 
 The DRC with the kit's extra rules took 66 min of the four-band run and
 97 min of the derivative's, most of it in the extra rules on one core, with

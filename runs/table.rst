@@ -195,5 +195,5 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 0.000
      - sign-off +0.110
      - 0
-     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS (plain); 49.809 mW
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 49.809 mW
      - 0.830
