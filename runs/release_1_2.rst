@@ -90,7 +90,7 @@ Verdicts
    * - ``signoff run signoff/lacewing5.toml --release -j 7``, second build
      - ``7e54a2a``
      - 19:16 UTC
-     - 57 min
+     - 55 min
      - SIGNOFF PASS, 31 passed, exit 0
 
 The DRC with the kit's extra rules took 66 min of the four-band run and
