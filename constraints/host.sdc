@@ -10,12 +10,12 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # CONTROL PORTS
 # rst_n asserts asynchronously and is released through synchronizers, so only its delay is bounded.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $adc_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so there is no hold to keep.
 set_false_path -hold -from [get_ports rst_n]
 
 # irq is a level that the host samples on its own clock, so only its delay is bounded.
-set_max_delay 10.0 -ignore_clock_latency -to [get_ports irq]
+set_max_delay $adc_period -ignore_clock_latency -to [get_ports irq]
 # irq has no capturing clock, so there is no hold to keep.
 set_false_path -hold -to [get_ports irq]
 
@@ -33,21 +33,21 @@ set read_word [get_cells u_core.u_host.u_crossing.read_data*]
 set transmit_register [get_cells u_core.u_host.u_spi.transmit*]
 
 # Request toggle, core-reset bit and late-read toggle into their adc_clk synchronizers.
-set_max_delay 10.0 -ignore_clock_latency -from $spi_levels -to $core_synchronizers
+set_max_delay $adc_period -ignore_clock_latency -from $spi_levels -to $core_synchronizers
 # The synchronizers take these levels at any phase, so there is no hold to keep.
 set_false_path -hold -from $spi_levels -to $core_synchronizers
 
 # Request fields, held from the toggle until the answer, into the command registers.
-set_max_delay 10.0 -ignore_clock_latency -from $request_fields -to $command_registers
+set_max_delay $adc_period -ignore_clock_latency -from $request_fields -to $command_registers
 # The fields are loaded two adc_clk edges after the toggle is synchronized, so there is no hold to keep.
 set_false_path -hold -from $request_fields -to $command_registers
 
 # Acknowledge toggle into its spi_sck synchronizer.
-set_max_delay 10.0 -ignore_clock_latency -from $acknowledge -to $spi_synchronizer
+set_max_delay $adc_period -ignore_clock_latency -from $acknowledge -to $spi_synchronizer
 # The synchronizer takes the toggle at any phase, so there is no hold to keep.
 set_false_path -hold -from $acknowledge -to $spi_synchronizer
 
 # Read word, held from the acknowledge until the next request, into the SPI shift register.
-set_max_delay 10.0 -ignore_clock_latency -from $read_word -to $transmit_register
+set_max_delay $adc_period -ignore_clock_latency -from $read_word -to $transmit_register
 # The word is loaded two spi_sck edges after the acknowledge is synchronized, so there is no hold to keep.
 set_false_path -hold -from $read_word -to $transmit_register

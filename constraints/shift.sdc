@@ -1,3 +1,11 @@
+# BOUND
+# The crossings and asynchronous inputs keep the functional period's bound:
+# 10 ns on the 100 MHz chips, 8 ns on the speed grade (LACEWING_PERIOD_NS).
+set adc_period 10.0
+if {[info exists ::env(LACEWING_PERIOD_NS)]} {
+    set adc_period $::env(LACEWING_PERIOD_NS)
+}
+
 # CLOCKS
 create_clock -name adc_clk -period 40.0 [get_ports adc_clk]
 create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
@@ -32,7 +40,7 @@ set_output_delay -clock adc_clk -max 4.0 $stream_other_outputs
 set_output_delay -clock adc_clk -min 0.0 $stream_other_outputs
 
 # out_clk carries adc_clk but is not a clock in this mode, so only its delay from the clock pin is bounded.
-set_max_delay 10.0 -to [get_ports out_clk]
+set_max_delay $adc_period -to [get_ports out_clk]
 
 source constraints/host.sdc
 source constraints/board.sdc
