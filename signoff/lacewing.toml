@@ -1,6 +1,15 @@
 include = ["signoff/lacewing.limits.toml", "signoff/chip.toml"]
 design = "design.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/lacewing/synth.v"
 def = "build/lacewing/6_final.def"

@@ -1,6 +1,15 @@
 include = ["signoff/lacewing5.limits.toml", "signoff/chip.toml"]
 design = "designs/lacewing5.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/lacewing5/synth.v"
 def = "build/lacewing5/6_final.def"

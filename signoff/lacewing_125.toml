@@ -1,0 +1,29 @@
+include = ["signoff/lacewing_125.limits.toml", "signoff/chip.toml"]
+design = "designs/lacewing_125.json"
+
+# MODES
+# The constraints take adc_clk's period, and the bound on crossings and
+# asynchronous inputs, from LACEWING_PERIOD_NS.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { LACEWING_PERIOD_NS = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { LACEWING_PERIOD_NS = "8.0" }
+
+[files]
+synth = "build/lacewing_125/synth.v"
+def = "build/lacewing_125/6_final.def"
+gds = "build/lacewing_125/6_final.gds"
+
+# METAL-ONLY ECO
+# The trunk via stage starts from the ECO's routed database. Wires and vias on
+# Metal1 to Metal5 may change, the contacts and the top metals of the grid may not.
+[frozen]
+start = "build/lacewing_125/5_route.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a second cut on every via of the adc_clk trunk, drawn on the routed database"
