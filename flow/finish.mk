@@ -1,7 +1,8 @@
 # Paths count from the project root, where the top Makefile includes this file
 # after the flow's own make include, which sets LACEWING_BUILD and ROUTER.
 
-# The four-band chip keeps the folders of its releases; the derivative's lie in its build folder.
+# The four-band chip keeps the folders of its releases; the derivative's and the
+# speed grade's lie in their build folders. Views and the GDS cell take the top's name.
 ifeq ($(DESIGN),lacewing)
 FINISH_BUILD := build/finish
 VIEWS_BUILD := build/views
@@ -82,7 +83,7 @@ $(LACEWING_BUILD)/6_final.gds: $(LACEWING_BUILD)/6_final.def flow/finish/merge.p
 drc: $(LACEWING_BUILD)/6_final.gds
 	rm -rf $(FINISH_BUILD)/drc && mkdir -p $(FINISH_BUILD)/drc
 	cp -r $(KIT_KLAYOUT)/tech/drc $(FINISH_BUILD)/kit/
-	$(KIT_ENV) $(PYTHON_EXE) $(FINISH_BUILD)/kit/drc/run_drc.py --path=$< --topcell=$(DESIGN) \
+	$(KIT_ENV) $(PYTHON_EXE) $(FINISH_BUILD)/kit/drc/run_drc.py --path=$< --topcell=$(TOP) \
 		--mp=$(FINISH_THREADS) --density_thr=1 --disable_extra_rules \
 		--run_dir=$(FINISH_BUILD)/drc > $(FINISH_BUILD)/drc/drc.log 2>&1
 	for report in $(FINISH_BUILD)/drc/*.lyrdb; do \
@@ -96,29 +97,32 @@ drc: $(LACEWING_BUILD)/6_final.gds
 # because the router's own extraction puts 1.62 pF on every bond pad net and
 # about 2% more on the rest. Each model's IOVDD voltage is taken from the pad
 # library of its corner. Each mode's constraints are written as one file with
-# the files that it sources.
+# the files that it sources, and with the chip's period written in, so that
+# the speed grade's file reads 8 ns without its environment.
 views: $(LACEWING_BUILD)/6_final.gds $(LACEWING_BUILD)/6_final.def
 	rm -rf $(VIEWS_BUILD) $(FINISH_BUILD)/views
 	mkdir -p $(VIEWS_BUILD) $(FINISH_BUILD)/views/constraints
-	cp $(LACEWING_BUILD)/6_final.gds $(VIEWS_BUILD)/$(DESIGN).gds
+	cp $(LACEWING_BUILD)/6_final.gds $(VIEWS_BUILD)/$(TOP).gds
 	for mode in func shift; do \
 		awk '$$1 == "source" { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' \
-			constraints/$$mode.sdc > $(VIEWS_BUILD)/$(DESIGN)_$$mode.sdc; \
+			constraints/$$mode.sdc > $(VIEWS_BUILD)/$(TOP)_$$mode.sdc; \
+		sed -i "s/^set adc_period 10.0$$/set adc_period $${LACEWING_PERIOD_NS:-10.0}/" $(VIEWS_BUILD)/$(TOP)_$$mode.sdc; \
+		grep -q "^set adc_period $${LACEWING_PERIOD_NS:-10.0}$$" $(VIEWS_BUILD)/$(TOP)_$$mode.sdc; \
 	done
 	cp constraints/*.sdc $(FINISH_BUILD)/views/constraints/
 	sed -i '/^set_driving_cell/d' $(FINISH_BUILD)/views/constraints/board.sdc
-	VIEWS_STEP=common VIEWS_NAME=$(DESIGN) VIEWS_DB=$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
+	VIEWS_STEP=common VIEWS_NAME=$(TOP) VIEWS_DB=$(LACEWING_BUILD)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
 		$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) flow/views.tcl \
 		> $(FINISH_BUILD)/views/common.log 2>&1 || (tail -20 $(FINISH_BUILD)/views/common.log; exit 1)
-	VIEWS_STEP=parasitics VIEWS_NAME=$(DESIGN) VIEWS_DEF=$(LACEWING_BUILD)/6_final.def VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
+	VIEWS_STEP=parasitics VIEWS_NAME=$(TOP) VIEWS_DEF=$(LACEWING_BUILD)/6_final.def VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
 		openroad -exit -no_init -threads $(FINISH_THREADS) flow/views.tcl \
 		> $(FINISH_BUILD)/views/parasitics.log 2>&1 || (tail -20 $(FINISH_BUILD)/views/parasitics.log; exit 1)
 	$(call scale_spef,max,1.12)
 	$(call scale_spef,min,0.88)
 	for corner in slow:max typ:nom fast:min; do \
-		(cd $(FINISH_BUILD)/views && VIEWS_STEP=liberty VIEWS_NAME=$(DESIGN) VIEWS_CORNER=$${corner%:*} \
+		(cd $(FINISH_BUILD)/views && VIEWS_STEP=liberty VIEWS_NAME=$(TOP) VIEWS_CORNER=$${corner%:*} \
 			VIEWS_DB=$(abspath $(LACEWING_BUILD))/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_BUILD)) \
-			VIEWS_SPEF=$(abspath $(VIEWS_BUILD))/$(DESIGN)_$${corner#*:}.spef VIEWS_SDC=constraints/func.sdc \
+			VIEWS_SPEF=$(abspath $(VIEWS_BUILD))/$(TOP)_$${corner#*:}.spef VIEWS_SDC=constraints/func.sdc \
 			$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) $(CURDIR)/flow/views.tcl \
 			> liberty_$${corner%:*}.log 2>&1) || { tail -20 $(FINISH_BUILD)/views/liberty_$${corner%:*}.log; exit 1; }; \
 	done
@@ -128,8 +132,8 @@ views: $(LACEWING_BUILD)/6_final.gds $(LACEWING_BUILD)/6_final.def
 # Sign-off makes its maximum and minimum RC from its one extraction by scaling
 # the capacitance unit by these factors, and the views do the same.
 define scale_spef
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(2) PF/' $(VIEWS_BUILD)/$(DESIGN)_nom.spef > $(VIEWS_BUILD)/$(DESIGN)_$(1).spef
-	grep -q '^\*C_UNIT $(2) PF$$' $(VIEWS_BUILD)/$(DESIGN)_$(1).spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(2) PF/' $(VIEWS_BUILD)/$(TOP)_nom.spef > $(VIEWS_BUILD)/$(TOP)_$(1).spef
+	grep -q '^\*C_UNIT $(2) PF$$' $(VIEWS_BUILD)/$(TOP)_$(1).spef
 endef
 
 # VIEW CHECKS
@@ -143,24 +147,24 @@ VIEWS_CHECK := $(FINISH_BUILD)/views_check
 
 check-views:
 	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
-	python3 flow/finish/check_views.py --name $(DESIGN) --views $(VIEWS_BUILD) --def $(LACEWING_BUILD)/6_final.def \
+	python3 flow/finish/check_views.py --name $(TOP) --views $(VIEWS_BUILD) --def $(LACEWING_BUILD)/6_final.def \
 		--context-dir $(VIEWS_CHECK) --write-context
 	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 		CHECK_CELLS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$${corner#*:}.lib \
-		CHECK_MODEL=$(VIEWS_BUILD)/$(DESIGN)_$${corner%:*}.lib CHECK_NAME=$(DESIGN) CHECK_CONTEXT=$(VIEWS_CHECK)/board.v \
+		CHECK_MODEL=$(VIEWS_BUILD)/$(TOP)_$${corner%:*}.lib CHECK_NAME=$(TOP) CHECK_CONTEXT=$(VIEWS_CHECK)/board.v \
 		CHECK_OUT=$(VIEWS_CHECK)/ports_$${corner%:*}.tsv \
 			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views.tcl \
 			> $(VIEWS_CHECK)/ports_$${corner%:*}.log 2>&1 || { tail -20 $(VIEWS_CHECK)/ports_$${corner%:*}.log; exit 1; }; \
 	done
 	for mode in func shift; do \
 		log=$(VIEWS_CHECK)/sdc_$$mode.log; \
-		CHECK_NETLIST=$(VIEWS_BUILD)/$(DESIGN).v CHECK_NAME=$(DESIGN) CHECK_SDC=$(VIEWS_BUILD)/$(DESIGN)_$$mode.sdc \
+		CHECK_NETLIST=$(VIEWS_BUILD)/$(TOP).v CHECK_NAME=$(TOP) CHECK_SDC=$(VIEWS_BUILD)/$(TOP)_$$mode.sdc \
 			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views_sdc.tcl > $$log 2>&1 \
 			&& grep -q '^clocks ' $$log && ! grep -E -i 'warning|error' $$log \
-			&& echo "PASS $(DESIGN)_$$mode.sdc reads on the netlist view without a warning, $$(grep '^clocks' $$log)" \
-			|| echo "FAIL $(DESIGN)_$$mode.sdc on the netlist view, see $$log"; \
+			&& echo "PASS $(TOP)_$$mode.sdc reads on the netlist view without a warning, $$(grep '^clocks' $$log)" \
+			|| echo "FAIL $(TOP)_$$mode.sdc on the netlist view, see $$log"; \
 	done | tee $(VIEWS_CHECK)/sdc.log; ! grep -q '^FAIL' $(VIEWS_CHECK)/sdc.log
-	set -o pipefail; python3 flow/finish/check_views.py --name $(DESIGN) --views $(VIEWS_BUILD) \
+	set -o pipefail; python3 flow/finish/check_views.py --name $(TOP) --views $(VIEWS_BUILD) \
 		--def $(LACEWING_BUILD)/6_final.def --signoff $(VIEWS_SIGNOFF) --context-dir $(VIEWS_CHECK) \
 		--pdk-root $(PDK_ROOT) | tee $(VIEWS_CHECK)/check_views.log
 
