@@ -20,7 +20,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	tests/scan/bondpad_70x70.v
 
 # Four states from X, kit models without timing, SRAM models in their functional view.
-SIMULATE := poppy sim -nospecify -DFUNCTIONAL -DCHIP_TOP=$(DESIGN) --seed 1 --threads 4
+SIMULATE := poppy sim -nospecify -DFUNCTIONAL -DCHIP_TOP=$(TOP) --seed 1 --threads 4
 
 SCAN_NETLIST ?= $(LACEWING_BUILD)/6_final.v
 SCAN_CHAINS ?= $(LACEWING_BUILD)/scan_chains.txt

@@ -1,6 +1,7 @@
 # Paths count from the project root, where the top Makefile includes this file.
 
-# DESIGN selects the chip: lacewing (four bands) or the derivative lacewing5.
+# DESIGN selects the chip: lacewing (four bands), the derivative lacewing5 or
+# the 125 MHz speed grade lacewing_125.
 # Each has its own top, flow settings and build folder, and shares the rest.
 DESIGN ?= lacewing
 ifeq ($(DESIGN),lacewing)
@@ -11,11 +12,23 @@ else ifeq ($(DESIGN),lacewing5)
 FLOW_CONFIG := flow/lacewing5.mk
 FLOORPLAN_SCRIPTS := flow/lacewing5/macros.tcl flow/lacewing5/front_region.tcl
 PLACE_SCRIPTS := flow/lacewing5/front_release.tcl
+else ifeq ($(DESIGN),lacewing_125)
+FLOW_CONFIG := flow/lacewing_125.mk
+FLOORPLAN_SCRIPTS := flow/lacewing_125/macros.tcl flow/lacewing_125/front_region.tcl
+PLACE_SCRIPTS := flow/lacewing5/front_release.tcl
 else
-$(error DESIGN is lacewing or lacewing5, not $(DESIGN))
+$(error DESIGN is lacewing, lacewing5 or lacewing_125, not $(DESIGN))
+endif
+# The speed grade is the four-band chip's top at 8 ns: every step that reads
+# the constraints takes the period from LACEWING_PERIOD_NS.
+ifeq ($(DESIGN),lacewing_125)
+TOP := lacewing
+export LACEWING_PERIOD_NS := 8.0
+else
+TOP := $(DESIGN)
 endif
 LACEWING_BUILD := build/$(DESIGN)
-OTHER_TOPS := $(filter-out rtl/$(DESIGN).v,rtl/lacewing.v rtl/lacewing5.v)
+OTHER_TOPS := $(filter-out rtl/$(TOP).v,rtl/lacewing.v rtl/lacewing5.v)
 LACEWING_RTL := $(filter-out $(OTHER_TOPS),$(sort $(wildcard rtl/*.v)))
 LACEWING_SDC := $(wildcard constraints/*.sdc)
 PDK_ROOT ?= /opt/pdk
@@ -42,7 +55,7 @@ equivalence-final: $(LACEWING_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LACEWING_BUILD)/6_final.v EQUIVALENCE_SUFFIX=_final
 
 .PHONY: equivalence-final synth floorplan place placed timing-placed congestion-placed check-placed check-floorplan picture equivalence flow-ci flow-times \
-	cts route eco trunk-vias trunk-vias-case timing-cts timing-route timing-eco timing-trunk timing-final timing-routed-table FORCE
+	cts route eco trunk-vias trunk-vias-case timing-cts timing-route timing-eco timing-trunk timing-final timing-routed-table clock-groups FORCE
 
 # CONTENT STAMPS
 # Every stage is redone when the content of its inputs changes, not their
@@ -67,7 +80,7 @@ $(LACEWING_BUILD)/synth.md5: FORCE
 
 $(LACEWING_BUILD)/synth.v: $(LACEWING_BUILD)/synth.md5
 	mkdir -p $(LACEWING_BUILD)
-	PDK_ROOT=$(PDK_ROOT) SYNTH_TOP=$(DESIGN) /usr/bin/time -f '%e s synthesis' -o $(LACEWING_BUILD)/synth.time \
+	PDK_ROOT=$(PDK_ROOT) SYNTH_TOP=$(TOP) /usr/bin/time -f '%e s synthesis' -o $(LACEWING_BUILD)/synth.time \
 		$(SYNTHESIS) tools/synth.tcl $(LACEWING_BUILD) constraints/func.sdc $(LACEWING_RTL) \
 		> $(LACEWING_BUILD)/synth.log 2>&1 || (tail -20 $(LACEWING_BUILD)/synth.log; exit 1)
 	grep -E '^Note: \[FLOW-040\]' $(LACEWING_BUILD)/synth.log
@@ -166,7 +179,7 @@ EQUIVALENCE_DIR = $(realpath $(LACEWING_BUILD))/equivalence$(EQUIVALENCE_SUFFIX)
 
 equivalence: $(LACEWING_BUILD)/placed.def
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) -o $(EQUIVALENCE_DIR)/ref.v \
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) -o $(EQUIVALENCE_DIR)/ref.v \
 		--findings $(EQUIVALENCE_DIR)/findings.txt $(LACEWING_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
 	cp $(EQUIVALENCE_DIR)/ref.v.boxes $(EQUIVALENCE_DIR)/in/ref.v.boxes
 	python3 tools/unpad.py $(EQUIVALENCE_DIR)/ref.v $(EQUIVALENCE_DIR)/in/ref.v
@@ -176,8 +189,8 @@ equivalence: $(LACEWING_BUILD)/placed.def
 		'input_paths:' \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
 		"  - ['in/placed.v', 'in/ref.v.boxes']" \
-		'verilog_design1_top: $(DESIGN)' \
-		'verilog_design2_top: $(DESIGN)' \
+		'verilog_design1_top: $(TOP)' \
+		'verilog_design2_top: $(TOP)' \
 		"liberty_files: [$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(EQUIVALENCE_LIBS)))]" \
 		'mode: replace' \
 		'coarse_cells: true' \
@@ -299,6 +312,24 @@ timing-cts timing-route timing-eco timing-trunk timing-final: timing-%:
 		LACEWING_BUILD=$(LACEWING_BUILD) TIMING_STAGE=$$stage TIMING_MODE=$$mode TIMING_SPEF=$$spef PDK_ROOT=$(PDK_ROOT) \
 			$(ROUTER) -exit -no_init -threads $(TIMING_THREADS) flow/route_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep -E '^(MODE|setup|hold|tns|lead|skew|slew|cap|fanout)' $$log; \
+	done
+
+# CLOCK GROUPS
+# Insertion delay and skew of the capture, stream, macro and core sinks, and
+# the ADC capture's slacks, at each corner in a session of its own, on a
+# routed stage extracted afresh.
+CLOCK_STAGE ?= 6_final
+
+clock-groups:
+	@mkdir -p $(LACEWING_BUILD)/reports
+	@spef=$(LACEWING_BUILD)/reports/clock_$(CLOCK_STAGE).spef; \
+	EXTRACT_DB=$(LACEWING_BUILD)/$(CLOCK_STAGE).odb EXTRACT_SPEF=$$spef \
+		$(ROUTER) -exit -no_init -threads $(TIMING_THREADS) flow/extract.tcl > $$spef.log 2>&1 || { tail -20 $$spef.log; exit 1; }; \
+	for corner in slow typ fast; do \
+		log=$(LACEWING_BUILD)/reports/clock_groups_$$corner.log; \
+		LACEWING_BUILD=$(LACEWING_BUILD) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef PDK_ROOT=$(PDK_ROOT) \
+			$(ROUTER) -exit -no_init -threads $(TIMING_THREADS) flow/clock_groups.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep -E '^(group|capture|macro) ' $$log; \
 	done
 
 # ROUTED TIMING AGAINST SIGN-OFF
