@@ -36,16 +36,56 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas
 
-# REPAIR ON EXTRACTED WIRES
-# The router's own repair loop is a hook, so that the stage keeps to plain
-# commands. The hold margin covers the difference to sign-off's extraction.
-source $::env(ECO_REPAIR_TCL)
-
 # CLOCK TRUNK
 # A wider piece can stand too close to a neighbour that was routed beside the
 # taper. The router then moves the neighbour and keeps the trunk as written.
+# The trunk is widened ahead of the repair, so that the repair times the
+# trunk as it is built.
 source flow/trunk_width.tcl
 detailed_route -output_drc $build/reports/5_4_trunk_drc.rpt -verbose 1
+
+# FRESH PARASITICS
+# The design is written and extracted in a session without Liberty, as the
+# timing reports and sign-off extract it, and the corner copies are read back.
+# An extraction in this session would put the bond pad metal on every port
+# net and one unscaled model on both corners.
+proc read_fresh_parasitics {step} {
+    set db $::build/5_4_eco_$step.odb
+    write_db $db
+    set ::env(EXTRACT_DB) $db
+    set ::env(EXTRACT_SPEF) [file rootname $db].spef
+    exec {*}$::env(ECO_EXTRACT) >& $::build/logs/5_4_eco_${step}_extract.log
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $db]_$corner.spef
+    }
+    puts "ECO parasitics $step: [file tail $db] extracted afresh"
+}
+read_fresh_parasitics trunk
+
+# REPAIR ON EXTRACTED WIRES
+# Rounds of repair and routing, each timed again on a fresh extraction, until
+# setup and hold are met. Nets that a repair changes are estimated until the
+# next extraction. The hold margin covers the difference to sign-off's
+# extraction.
+set hold_margin 0.05
+foreach round {1 2} {
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin} {
+        puts "ECO round $round: setup and hold met, no repair"
+        break
+    }
+    repair_design
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route
+    repair_antennas
+    detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
+    check_antennas
+    read_fresh_parasitics round$round
+}
 
 # FILLERS
 filler_placement $::env(FILL_CELLS)
@@ -53,14 +93,16 @@ global_connect
 check_placement
 
 # AFTER
-# On the repair's working parasitics. The timing reports extract the result
-# afresh.
+# On the repair's working parasitics, which the closing extraction of the
+# written database must match.
 puts "ECO after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas
+source flow/eco_view.tcl
+write_view $::env(ECO_VIEW)
 
 write_db $build/5_route.odb
 write_sdc -no_timestamp $build/5_route.sdc
