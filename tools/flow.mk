@@ -55,7 +55,7 @@ equivalence-final: $(LACEWING_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LACEWING_BUILD)/6_final.v EQUIVALENCE_SUFFIX=_final
 
 .PHONY: equivalence-final synth floorplan place placed timing-placed congestion-placed check-placed check-floorplan picture equivalence flow-ci flow-times \
-	cts route eco trunk-vias trunk-vias-case timing-cts timing-route timing-eco timing-trunk timing-final timing-routed-table clock-groups FORCE
+	cts route eco eco-close eco-view-case trunk-vias trunk-vias-case timing-cts timing-route timing-eco timing-trunk timing-final timing-routed-table clock-groups FORCE
 
 # CONTENT STAMPS
 # Every stage is redone when the content of its inputs changes, not their
@@ -221,7 +221,7 @@ ROUTE_INPUTS := $(LACEWING_BUILD)/4_cts.odb flow/config.mk flow/route_layers.tcl
 	$(LACEWING_SDC)
 TRUNK_VIA_INPUTS := $(LACEWING_BUILD)/5_route.odb flow/trunk_vias.tcl
 ECO_INPUTS := $(LACEWING_BUILD)/5_2_route.odb flow/config.mk flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl \
-	flow/trunk_width.tcl tools/eco_repair.tcl \
+	flow/trunk_width.tcl flow/eco_view.tcl flow/eco_close.tcl \
 	$(LACEWING_SDC)
 
 # CLOCK TREE
@@ -252,15 +252,59 @@ $(LACEWING_BUILD)/5_eco.md5: FORCE | $(LACEWING_BUILD)/5_2_route.odb
 	@$(call stamp,$(ECO_INPUTS))
 
 $(LACEWING_BUILD)/5_route.odb: $(LACEWING_BUILD)/5_eco.md5
+	mkdir -p $(LACEWING_BUILD)/reports
 	EXTRACT_DB=$(LACEWING_BUILD)/5_2_route.odb EXTRACT_SPEF=$(LACEWING_BUILD)/5_2_route.spef \
 		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/extract.tcl \
 		> $(LACEWING_BUILD)/logs/5_3_extract.log 2>&1 || (tail -20 $(LACEWING_BUILD)/logs/5_3_extract.log; exit 1)
-	LACEWING_BUILD=$(LACEWING_BUILD) LACEWING_SDC=constraints/func.sdc SCAN_PORTS_FREE=1 ECO_REPAIR_TCL=tools/eco_repair.tcl \
-		ECO_SPEF=$(LACEWING_BUILD)/5_2_route.spef \
+	LACEWING_BUILD=$(LACEWING_BUILD) LACEWING_SDC=constraints/func.sdc SCAN_PORTS_FREE=1 \
+		ECO_SPEF=$(LACEWING_BUILD)/5_2_route.spef ECO_VIEW=$(LACEWING_BUILD)/reports/5_4_eco_view.txt \
+		ECO_EXTRACT="$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/extract.tcl" \
 		FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" PDK_ROOT=$(PDK_ROOT) \
 		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/eco.tcl \
-		> $(LACEWING_BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(LACEWING_BUILD)/logs/5_4_eco.log; exit 1)
+		> $(LACEWING_BUILD)/logs/5_4_eco.log 2>&1 || (rm -f $@; tail -20 $(LACEWING_BUILD)/logs/5_4_eco.log; exit 1)
 	grep -E '^(tns|wns|worst slack)|^ECO' $(LACEWING_BUILD)/logs/5_4_eco.log
+	$(MAKE) --no-print-directory eco-close ECO_CLOSE_DB=$@ ECO_CLOSE_VIEW=$(LACEWING_BUILD)/reports/5_4_eco_view.txt \
+		ECO_CLOSE_LOG=$(LACEWING_BUILD)/logs/5_6_eco_close.log || (rm -f $@; exit 1)
+
+# The stage closes on a fresh extraction of its result, timed as the timing
+# reports time it, and fails where the repair's view of the slow corner
+# differs from it by more than 20 ps.
+ECO_CLOSE_DB ?= $(LACEWING_BUILD)/5_route.odb
+ECO_CLOSE_VIEW ?= $(LACEWING_BUILD)/reports/5_4_eco_view.txt
+ECO_CLOSE_LOG ?= $(LACEWING_BUILD)/logs/5_6_eco_close.log
+
+eco-close:
+	EXTRACT_DB=$(ECO_CLOSE_DB) EXTRACT_SPEF=$(basename $(ECO_CLOSE_DB)).spef \
+		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/extract.tcl \
+		> $(basename $(ECO_CLOSE_LOG))_extract.log 2>&1 || (tail -20 $(basename $(ECO_CLOSE_LOG))_extract.log; exit 1)
+	ECO_DB=$(ECO_CLOSE_DB) ECO_SPEF=$(basename $(ECO_CLOSE_DB)).spef ECO_VIEW=$(ECO_CLOSE_VIEW) \
+		ECO_FRESH_VIEW=$(basename $(ECO_CLOSE_VIEW))_fresh.txt \
+		LACEWING_SDC=constraints/func.sdc SCAN_PORTS_FREE=1 PDK_ROOT=$(PDK_ROOT) \
+		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) flow/eco_close.tcl \
+		> $(ECO_CLOSE_LOG) 2>&1; status=$$?; \
+		grep -E '^ECO|^(tns|worst slack)|FLW-0554' $(ECO_CLOSE_LOG); \
+		if [ $$status -ne 0 ]; then tail -5 $(ECO_CLOSE_LOG); fi; exit $$status
+
+# Bad case of the closing check: the view that the router's own repair loop
+# takes of the routed database, with the bond pad metal on every port net and
+# no corner scaling, against a fresh extraction of the same database. The
+# check must fail on it.
+ECO_VIEW_CASE := $(LACEWING_BUILD)/cases/eco_view
+ECO_VIEW_CASE_SOURCE ?= $(LACEWING_BUILD)/5_2_route.odb
+
+eco-view-case:
+	test -f $(ECO_VIEW_CASE_SOURCE) || (echo "ECO view case: $(ECO_VIEW_CASE_SOURCE) is missing"; exit 1)
+	mkdir -p $(ECO_VIEW_CASE)
+	cp $(ECO_VIEW_CASE_SOURCE) $(ECO_VIEW_CASE)/routed.odb
+	CASE_DB=$(ECO_VIEW_CASE)/routed.odb CASE_VIEW=$(ECO_VIEW_CASE)/loop_view.txt \
+		LACEWING_SDC=constraints/func.sdc SCAN_PORTS_FREE=1 PDK_ROOT=$(PDK_ROOT) \
+		$(ROUTER) -exit -no_init -threads $(PNR_THREADS) tests/cases/eco_view/loop_view.tcl \
+		> $(ECO_VIEW_CASE)/case.log 2>&1 || (tail -20 $(ECO_VIEW_CASE)/case.log; exit 1)
+	grep '^ECO view case' $(ECO_VIEW_CASE)/case.log
+	! $(MAKE) --no-print-directory eco-close ECO_CLOSE_DB=$(ECO_VIEW_CASE)/routed.odb \
+		ECO_CLOSE_VIEW=$(ECO_VIEW_CASE)/loop_view.txt ECO_CLOSE_LOG=$(ECO_VIEW_CASE)/close.log
+	grep 'FLW-0554' $(ECO_VIEW_CASE)/close.log
+	@echo "ECO view case: the closing check failed on the loop's view, as it must"
 
 # CLOCK TRUNK VIAS
 # Metal-only ECO on the routed database: a second cut on every trunk via.
