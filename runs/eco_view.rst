@@ -121,8 +121,9 @@ final layouts gives func setup +0.675 and +0.823 ns at the slow corner, and
 hold +0.101 and +0.082 ns at the fast corner.
 
 Both layouts change. ``5_route.def`` and ``6_final.def`` differ from the
-release builds: the four-band chip has 107 cells and 108 nets fewer
-(184,726 components), and the derivative 76 and 75 (204,403). Two ECO runs
+release builds. The four-band chip has 107 hold buffers fewer, and 104
+components and 108 nets fewer in all (184,726 components). The derivative has
+75 hold buffers, 76 components and 75 nets fewer (204,403 components). Two ECO runs
 from the same inputs wrote the same ``5_route.def``, byte for byte.
 
 The bad case (``make eco-view-case``) builds the loop's view of
