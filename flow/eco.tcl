@@ -67,16 +67,19 @@ read_fresh_parasitics trunk
 # setup and hold are met. Nets that a repair changes are estimated until the
 # next extraction. The hold margin covers the difference to sign-off's
 # extraction.
+# The setup margin is the flow's, so that the trunk's second cuts, the fill and
+# sign-off's extraction find some slack left.
+set setup_margin 0.05
 set hold_margin 0.05
 foreach round {1 2} {
     set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin} {
+    if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
         puts "ECO round $round: setup and hold met, no repair"
         break
     }
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement
