@@ -20,6 +20,7 @@ include tools/flow.mk
 include flow/finish.mk
 include tools/checks.mk
 include tests/bench3.mk
+include tests/bench125.mk
 
 # DERIVATIVE TOP
 # rtl/lacewing5.v is written from rtl/lacewing.v and must match it.
