@@ -39,17 +39,26 @@ early: $(LACEWING_BUILD)/placed.def
 # For each chip, sources and bench first, then the flow through placement with
 # its equivalence, early sign-off and the floorplan and scan rules. The
 # derivative's bench also runs at three bands, beside the four-band chip's
-# checks, with which it shares no file.
-.PHONY: test-chip-lacewing test-chip-lacewing5
+# checks, with which it shares no file. The speed grade's sign-off bench is
+# pending (signoff/pending), so its stand-in runs the same bench on vectors
+# for 8 ns, and the bad case must see the 10 ns vectors fail.
+.PHONY: test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125
 
 test: derived-top
-	$(MAKE) -j 2 --output-sync=target test-chip-lacewing bench-3
+	$(MAKE) -j 3 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125
 	$(MAKE) test-chip-lacewing5
 
 test-chip-lacewing test-chip-lacewing5: test-chip-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) -j 1 flow-ci DESIGN=$*
 	$(MAKE) -j 1 early DESIGN=$*
+
+test-chip-lacewing_125:
+	$(SIGNOFF) run signoff/lacewing_125.toml --only lock,design,bench
+	$(MAKE) -j 1 bench-125
+	$(MAKE) -j 1 bench-125-case
+	$(MAKE) -j 1 flow-ci DESIGN=lacewing_125
+	$(MAKE) -j 1 early DESIGN=lacewing_125
 
 # PROJECT LAYOUT CHECKS
 # They read the files of the last whole sign-off run.
