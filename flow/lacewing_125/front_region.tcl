@@ -15,9 +15,13 @@ set frame3_box [[$block findInst [lindex [macros_of RM_IHPSG13_1P_1024x32_c2_bm_
 set accum2_box [[$block findInst [lindex [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] 2]] getBBox]
 set margin [expr {round($region_margin * $dbu)}]
 
+# The region starts 80 um in from the core's west edge. Packed against it,
+# legalization pushed front-end cells into the trunk root's blockage, where a
+# trunk via found no room for its second cut.
+set west_gap [expr {round(80.0 * $dbu)}]
 set region [odb::dbRegion_create $block front_end]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [expr {[$bank0_box yMax] + $margin}] \
+odb::dbBox_create $region [expr {[$core xMin] + $west_gap}] [expr {[$bank0_box yMax] + $margin}] \
     [expr {[$frame3_box xMin] - $margin}] [expr {[$accum2_box yMin] - $margin}]
 set group [odb::dbGroup_create $region front_end]
 
