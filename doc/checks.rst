@@ -618,3 +618,30 @@ netlist, supply EM 0.384, clock trunk PASS (2.000 times, two cuts in all 10
 vias, 0.232 of the limit, spacing 1.286 times the rule), floorplan rules
 pass at 52.2%, views 0 checks failed, pinout PASS and ECO compare PASS (no
 instance, pin or connection changed by the trunk via stage).
+
+The speed grade
+---------------
+
+``make own-checks DESIGN=lacewing_125`` runs the same scripts on the speed
+grade's build (``build/lacewing_125/``) and its whole sign-off run. The
+supply EM check reads the IR files of that run, whose power is the busy
+stretch at 125 MHz, and scales it by 1.25 like the other chips. The bench
+stand-in and its bad case (``make bench-125``, ``make bench-125-case``) are
+described in the verification plan.
+
+The ECO's view of timing
+------------------------
+
+The ECO stage repairs on the corner copies of ``flow/extract.tcl``,
+extracted afresh in a session without Liberty after each round, and ends
+with ``make eco-close``. That target extracts ``5_route.odb`` once more,
+times it as the timing reports do, and compares the slow corner's worst
+setup and hold slack and the ten worst endpoints of each with the repair's
+last view. It fails (``FLW-0554``) where any differs by more than 20 ps, and
+the recipe then removes ``5_route.odb``. ``make eco-view-case`` builds the
+view that the router's own repair loop takes of ``5_2_route.odb`` (bond pad
+metal on every port net, one unscaled model for both corners) and passes only
+if the check fails on it. On the four-band chip it read setup +0.240 ns and
+hold -0.608 ns against +0.675 and +0.262 ns fresh, and stopped with
+``FLW-0554`` (``runs/eco_view.rst``).
+

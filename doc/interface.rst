@@ -10,7 +10,9 @@ per-bin cross-spectra back. This note gives what is seen at the pins, the SPI
 frames, the register and memory map, and the outcome wherever two requests
 meet. Numbers are for the four-band chip ``lacewing`` (``NUM_BANDS`` = 4).
 The five-band derivative ``lacewing5`` has the same pins, frames and map,
-and adds band 4 as the section Band count gives it.
+and adds band 4 as the section Band count gives it. The speed grade
+``lacewing_125`` is the four-band chip at 125 MHz, and the section Speed
+grade gives what changes at its pins.
 
 Ports
 =====
@@ -352,6 +354,53 @@ A write to one of them changes nothing, and a read returns 0. Both set
 STATUS.BAD_ADDRESS when they count for the flags (see STATUS), also while the
 core is down. The IRQ bits of a band that the chip lacks read as 0 and
 ignore writes.
+
+Speed grade
+===========
+
+``lacewing_125`` is the four-band chip clocked at 125 MHz by a 62.5 MS/s
+dual ADC. Its pins, pads, SPI frames, address map and registers are those of
+``lacewing``, and ID reads the same value. What changes is the clock and the
+time that each cycle takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``lacewing``
+     - ``lacewing_125``
+   * - ``adc_clk``, ``out_clk``
+     - 100 MHz
+     - 125 MHz
+   * - ``adc_data``, ``adc_chan`` valid after each rising edge
+     - 1.0 ns to 4.5 ns
+     - 1.0 ns to 4.5 ns, so the word is stable for 4.5 ns instead of 6.5 ns
+   * - stream output delay into 8 pF, against ``out_clk`` at the pins
+     - 0 ns to 4.0 ns
+     - 0 ns to 4.0 ns, which leaves the board 4.0 ns of an 8.0 ns period
+   * - ``spi_sck``, SPI input and output delays
+     - at most 25 MHz, 8 ns
+     - unchanged
+   * - ``rst_n`` and ``irq`` delay bound
+     - 10 ns
+     - 8 ns
+   * - sample to stream latency
+     - 24 cycles, 240 ns
+     - 24 cycles, 192 ns
+   * - transform, band interval
+     - 6,182 and 16,384 cycles
+     - the same cycles, 49.5 us and 131 us
+   * - bin spacing of each band
+     - as the specification gives it
+     - 1.25 times as wide
+
+Everything that the other sections count in ``adc_clk`` cycles holds in
+cycles: the stream's pair every 32 cycles, the 21 cycles after which a memory
+write lands, the engine's answer within 18 cycles and the host phase. An SPI
+frame lasts as long in ns as at 100 MHz, so more ``adc_clk`` cycles pass
+during it. A single-word write frame at 25 MHz ends about 238 cycles after it
+opens, against 190 at 100 MHz. Reads keep more margin than at 100 MHz,
+because the engine's answer takes 20% less time.
 
 Registers
 =========

@@ -58,6 +58,11 @@ and its bins lie 1/1,024 of that apart.
      - 0.047 Hz
      - 40,400
 
+A third chip, the speed grade ``lacewing_125``, is the four-band chip
+clocked at 125 MHz by the ADC's 62.5 MS/s grade. It has the same RTL, pads
+and targets with ``adc_clk`` at 8.0 ns, and the section Speed grade
+lacewing_125 gives its budgets, floorplan and clock tree.
+
 The host reaches bands 0 to 3 through addr[11:10] and band 4 through addr[14]
 of the word address (Address map section of the Lacewing-PNA interface), so
 the four-band map stays as it was and band 4 takes space that was unmapped.
@@ -1006,6 +1011,247 @@ The script gives these fits for the derivative's core.
 
 The floorplan rules above hold for the derivative too, and
 ``scripts/check_floorplan.py`` reads its settings from ``flow/lacewing5.mk``.
+
+Speed grade lacewing_125
+========================
+
+The speed grade runs the four-band chip at 125 MHz. Its function, RTL, 11
+macros, 68 pads, scan chains, clock gates, grid and every target of this
+specification are those of ``lacewing``, with a core period of 8.0 ns. Its
+design file is ``designs/lacewing_125.json``, its flow settings
+``flow/lacewing_125.mk`` and its build folder ``build/lacewing_125``. The
+constraint files are shared, and take the period from ``LACEWING_PERIOD_NS``
+(8.0 for the speed grade, 10 ns when unset).
+
+We changed no RTL for the speed grade. Synthesis at 8 ns chooses faster
+adders and gates (40,080 cells against 38,917 at 10 ns), and with the
+placement, the tree and the repairs every path closes at 8 ns. So the
+100 MHz chips keep their synthesized netlists, and the latency (24 cycles),
+the tracking loop's delay (22 cycles, 11 words of the channel), the transform
+(6,182 cycles) and the band service (14,340 cycles) stay as the sections
+above give them. No stage was added, so the host's loop-bandwidth
+corrections hold unchanged in decimated samples.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 100 MHz chips
+     - ``lacewing_125``
+   * - ``adc_clk`` and ``out_clk``, func
+     - 10 ns
+     - 8 ns
+   * - ``adc_clk`` in shift, ``spi_sck``
+     - 40 ns
+     - 40 ns
+   * - uncertainty, setup and hold
+     - 0.3 ns and 0.05 ns
+     - 0.3 ns and 0.05 ns
+   * - ADC bus, valid after the edge at the pins
+     - 1.0 ns to 4.5 ns
+     - 1.0 ns to 4.5 ns
+   * - stream output delay against ``out_clk`` at the pins
+     - 0 ns to 4.0 ns
+     - 0 ns to 4.0 ns
+   * - bound on crossings, ``rst_n`` and ``irq``
+     - 10 ns
+     - 8 ns
+
+Scan chain 8 enters on ``adc_data[8]`` and shifts on ``spi_sck``. In func
+mode its first flop's scan input is timed from an ``adc_clk`` edge, and at
+8 ns the next falling ``spi_sck`` edge can come 4 ns later, less than the
+bus's 4.5 ns input delay. ``scan_en`` deselects that input in func mode, so
+the constraints keep only a bound of one period on it and no hold check. In
+shift mode the pin is timed against ``spi_sck`` as before.
+
+SRAM reads
+----------
+
+The kit's slow Liberty gives these clock-to-output times at the smallest
+load and slew. With the 5% late derate, 0.3 ns of uncertainty and a scan
+flop's setup of about 0.38 ns, a read into a register beside the macro needs
+more than 8 ns for the 1024 x 32 frame buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to output, slow
+     - With derate, uncertainty and setup
+   * - 1P 1024 x 32, frame buffers
+     - 7.25 ns
+     - 8.29 ns
+   * - 2P 512 x 32, banks
+     - 6.56 ns
+     - 7.57 ns
+   * - 1P 512 x 64, accumulators
+     - 6.42 ns
+     - 7.42 ns
+   * - 1P 512 x 16, window
+     - 6.25 ns
+     - 7.24 ns
+
+We keep the early macro clock of the 100 MHz chips. The SRAM branch of the
+tree leads the register branch by 1.0 ns at the slow corner (0.97 ns as
+built, 0.42 ns at the fast corner), which the SRAMs' input hold needs anyway.
+The lead moves slack from each macro's inputs to its read. The inputs come
+from registers through the address and enable logic, and at placement they
+had 0.4 ns to 2.4 ns left with ideal clocks, enough to give the lead away.
+
+A two-cycle read was the other choice. The window pass reads a frame buffer
+and the butterfly loop reads both banks in every cycle, so halving their read
+rate would add about 1,000 to 4,000 cycles to the 6,182 of a transform against
+the 7,500 budget, and the reads would become multicycle paths inside one
+clock. The early clock costs nothing of the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Read setup, slow
+     - Input setup, slow
+     - Input hold, fast
+   * - ``u_frame[0]`` to ``u_frame[3]``
+     - 0.388 to 0.419 ns
+     - 1.161 to 1.523 ns
+     - 0.168 to 0.218 ns
+   * - ``u_bank[0]``, ``u_bank[1]``
+     - 0.856, 0.937 ns
+     - 1.195, 0.977 ns
+     - 0.200, 0.206 ns
+   * - ``u_accum[0]`` to ``u_accum[3]``
+     - 0.419 to 0.825 ns
+     - 0.502 to 1.251 ns
+     - 0.236 to 0.326 ns
+   * - ``u_window``
+     - 1.507 ns
+     - 2.110 ns
+     - 0.251 ns
+
+The figures come from ``make clock-groups DESIGN=lacewing_125`` on the final
+layout (``flow/clock_groups.tcl``, each corner extracted afresh and timed in
+a session of its own), at the commit that the release record names.
+
+ADC capture window
+------------------
+
+At 125 MHz a word is valid at the pins from 4.5 ns after its launching edge
+to 1.0 ns after the next one, 9.0 ns, a window of 4.5 ns against 6.5 ns at
+100 MHz. The capture registers take the word on the next ``adc_clk`` edge,
+which reaches them after the tree's insertion delay L, counted from the
+``adc_clk`` pin. With d the delay from the data pin to the register's input,
+both pads included, each corner needs
+
+    t_hold + 0.05 ns - 1.0 ns <= d - L <= 8.0 ns - 4.5 ns - 0.3 ns - t_setup
+
+which leaves d - L a window of about 3.7 ns, against 5.7 ns at 100 MHz. The
+delay cells that the 100 MHz layout put on the ADC inputs were sized for
+10 ns, and on that layout timed at 8 ns the capture missed setup by up to
+0.45 ns. The speed grade's own repair sizes them for 8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Capture insertion
+     - Capture setup slack
+     - Capture hold slack
+   * - slow
+     - 2.649 ns
+     - 1.063 ns
+     - 0.188 ns
+   * - typical
+     - 1.674 ns
+     - 1.927 ns
+     - 0.362 ns
+   * - fast
+     - 1.106 ns
+     - 2.382 ns
+     - 0.508 ns
+
+The capture registers sit within 0.1 ns of the mean register arrival at every
+corner, as the port rule asks.
+
+Outline and floorplan
+---------------------
+
+We size the die with ``scripts/die_size.tcl`` from 0.805 mm2 of cells, the
+first 8 ns layout's 0.798 mm2 with some growth. The die is 2,390 x 3,346 um
+(7,996,940 um2, goal at most 8,300,000), the core 1,690.08 x 2,642.22 um from
+(349.92, 351.54) um, and the final layout holds 0.814 mm2 of cells and
+1.508 mm2 of macros, 52.0% of the core. The pads keep the four-band chip's
+order and edges.
+
+The macros keep the four-band chip's places but one.
+
+- Transform group, south. Both banks, ``u_frame[0]`` to ``u_frame[2]`` and
+  the window stay around the 450 um channel of the butterfly and multiplier
+  loop. At 8 ns the loop's paths close in that channel, with the slack that
+  the release record gives.
+- Band 3's frame buffer. ``u_frame[3]`` moves from the middle of the core to
+  its east edge, above the upper transform row in a 150 um channel, pins
+  down (R0) toward the engine that reads it, as on the derivative.
+- Averager group, north, unchanged.
+- Front end, west. The oscillators, mixers, CIC decimators, CORDIC, tracking
+  loop and band decimator are held west of ``u_frame[3]``, between the upper
+  transform row and the averager group, by a placement region during global
+  placement (``flow/lacewing_125/front_region.tcl``), which is then released
+  (``flow/lacewing5/front_release.tcl``). At 125 MHz they draw a quarter more
+  current than at 100 MHz, and in a channel between macros the four-band
+  chip's worst supply EM ratio of 0.534 would pass the 0.6 limit.
+- The region starts 80 um in from the core's west edge. In the first run it
+  reached the edge, legalization pushed band decimator cells into the trunk
+  root's blockage, and one Via1 of the trunk found no room for its second
+  cut.
+
+Clock structure
+---------------
+
+The tree is that of the 100 MHz chips, built by the same scripts: the trunk
+from the pad to three first-level buffers, the SRAM branch 1.0 ns ahead of
+the registers at the slow corner, the ``out_clk`` branch 0.6 ns ahead of the
+stream registers at the fast corner, and the register tree below. The
+metal-only stage gives the trunk its second cuts as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Slow, mean (skew)
+     - Typical, mean (skew)
+     - Fast, mean (skew)
+   * - ADC capture
+     - 13
+     - 2.649 (0.131) ns
+     - 1.674 (0.078) ns
+     - 1.106 (0.050) ns
+   * - stream registers
+     - 18
+     - 2.744 (0.091) ns
+     - 1.717 (0.052) ns
+     - 1.124 (0.028) ns
+   * - SRAM clock pins
+     - 13
+     - 1.661 (0.022) ns
+     - 1.062 (0.011) ns
+     - 0.720 (0.016) ns
+   * - other registers
+     - 6,222
+     - 2.714 (0.341) ns
+     - 1.719 (0.209) ns
+     - 1.143 (0.139) ns
+   * - ``out_clk`` pad input
+     - 1
+     - 1.228 ns
+     - 0.775 ns
+     - 0.510 ns
+
+Insertion delay is counted from the ``adc_clk`` port and skew is the spread
+between the earliest and latest sink of the group.
 
 Power grid
 ==========

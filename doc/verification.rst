@@ -834,7 +834,9 @@ Regenerating the vectors
 
 ``python3 model/make_vectors.py`` rewrites every file in
 ``tests/cases/bench`` in about a minute, and ``python3 model/make_vectors.py
-latency`` one run's file. The bench and the generator share the segment
+latency`` one run's file. ``--period-ns`` sets the ``adc_clk`` period that
+the SPI frames are timed against, and ``--out`` the folder (the speed
+grade's section below). The bench and the generator share the segment
 schedule (noise seeds, the edges of resets and timed writes), so a change on
 one side needs the same change on the other.
 
@@ -909,3 +911,62 @@ Not checked on the derivative:
   3's 8 marker words and the band-1 and band-4 comparisons.
 - ``make bench-3`` runs on the RTL with the kit's cell and SRAM models. No
   gate-level run was made at three bands.
+
+The speed grade at 8 ns
+=======================
+
+The speed grade ``lacewing_125`` has the four-band chip's RTL, so its design
+file names the locked testbench, which sign-off runs with ``+period_ns=8``.
+Four runs pass there (bands, frames, host, scan) and three fail (workload,
+latency, resets) with "stream matches none of N model outcomes". The cause is
+in the locked vectors, not in the design.
+
+- A single-word write frame at 25 MHz lasts 48 bits. The bench opens it on
+  the falling ``adc_clk`` edge after edge S, and the last bit's rising
+  ``spi_sck`` edge comes 1,900 ns later. At 10 ns that is half a period after
+  edge S + 190, and the generator puts every candidate landing edge of the
+  write at S + 192 to S + 198 (``WRITE_FRAME_EDGES`` = 190, window 2 to 8).
+- At 8 ns the same frame ends on edge S + 238, and the write lands 4 edges
+  later, as at 10 ns. Every candidate is 48 edges early, and so are the
+  core reset's a0 candidates. Each segment with a timed write (workload,
+  latency's closed, gains and core, resets' core) then matches none.
+
+The bench, its runs and the vectors are locked, so the sign-off bench stays
+pending for the speed grade (``signoff/pending``), and with it mutants and
+coverage, which need the unmutated bench to pass. A stand-in runs the locked
+bench unchanged on vectors written for 8 ns.
+
+- ``python3 model/make_vectors.py --period-ns 8 --out tests/cases/bench125``
+  writes them. The frame's edge count follows from its 1,900 ns and the
+  period, floor((T/2 + 1,900 ns) / T), and the core reset's a0 candidates lie
+  2 to 13 edges after the frame. The default call is unchanged byte for byte.
+- ``make bench-125`` builds the locked bench against the speed grade's RTL
+  and runs all seven runs at ``+period_ns=8``, each from a folder in which
+  ``tests/cases/bench`` links to ``tests/cases/bench125``. Every run must end
+  in ``BENCH PASS`` with "adc_clk period 8.000 ns" in its log. All seven
+  passed, with latency 24 cycles spread 0, transform 6,182 cycles and band
+  service 14,340 cycles, as at 10 ns.
+- ``make bench-125-case`` runs the same build on the locked 10 ns vectors and
+  passes only if workload, latency and resets fail.
+
+Other assumptions of the bench on the period, found by reading it and by runs
+at other periods. None fails at 8 ns, and all lie in the locked files.
+
+- Watchdogs count edges while SPI time is in ns. The frames run uses
+  1,123,831 of its 1,200,000 edges at 8 ns (810,187 at 10 ns).
+- The resets run's second pad reset leaves its SPI frames about 57 edges of
+  spare at 8 ns, about 206 at 10 ns. At 7.3 ns it fails on its schedule.
+- The host run's collision loop must finish its SPI traffic within one
+  interval after the slot, with about 5% to spare at 8 ns. It fails at 7.5
+  and 7 ns.
+- The host run's late reads at 200 MHz SCK pass at 8, 7 and 6 ns and fail
+  at 7.5 and 5 ns, so they depend on the clock phase. Their margin at 8 ns
+  was not measured.
+- The bands run's holds sit at edges that include ``WRITE_FRAME_EDGES``. The
+  locked vectors pass at 8 ns because the 48-edge exclusion around a hold
+  covers the 48-edge shift, and the 8 ns vectors move band 0's window from
+  index 702 to 704.
+
+Nothing checks that ``tests/cases/bench125`` still matches its generator.
+Regenerating it with the same command gave identical files when it was made.
+
