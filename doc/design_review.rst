@@ -255,3 +255,75 @@ from all ones and from three random starts. ``workload`` and ``bands`` failed
 there from all ones only (band 0 first transformed in interval 2), with the
 bench as it was before the power-up reset, and they have not yet been
 repeated on the netlists.
+
+Speed grade risks
+-----------------
+
+The speed grade ``lacewing_125`` was not put through a separate review. We
+listed its risks from its budgets at 8 ns and from the first layout runs
+(``runs/lacewing_125_layout.rst``), each with the test or run that answers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 32
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A 1024 x 32 frame buffer's read takes 7.25 ns at the slow corner,
+       8.29 ns with the 5% derate, 0.3 ns of uncertainty and the read
+       register's setup, more than the 8 ns period.
+     - serious
+     - The SRAM branch of the tree leads the registers by 1.0 ns at the slow
+       corner, and the inputs give up that time (specification, section SRAM
+       reads).
+     - run: ``make clock-groups DESIGN=lacewing_125`` (read and input slack
+       of each macro at three corners), sign-off ``slack``
+   * - S2
+     - The ADC word is stable for 4.5 ns at 125 MHz, and the capture's delay
+       cells, sized for 10 ns, missed setup by 0.45 ns on the 100 MHz layout
+       timed at 8 ns.
+     - serious
+     - The speed grade's repair sizes the cells at 8 ns, and the capture
+       registers stay at the mean clock arrival.
+     - run: ``make clock-groups`` (capture setup and hold at three corners),
+       sign-off ``slack`` and ``clocks``
+   * - S3
+     - In func mode ``adc_data[8]`` reaches chain 8's first scan input 4 ns
+       before a falling ``spi_sck`` edge, less than its 4.5 ns input delay.
+     - moderate
+     - ``scan_en`` deselects the input in func mode, so the constraints keep
+       a bound of one period and no hold check. Shift mode times it against
+       ``spi_sck``.
+     - sign-off ``sdc``, ``constrained``, ``exceptions`` and ``slack``;
+       ``make check-scan`` (chain 8 flushed)
+   * - S4
+     - At 125 MHz the front end draws a quarter more current. Where it lies
+       in a channel between macros, the four-band chip's supply EM ratio of
+       0.534 would pass 0.6.
+     - serious
+     - The front end is held in open core west of ``u_frame[3]`` during
+       global placement.
+     - ``make checks-layout DESIGN=lacewing_125`` (supply EM at 1.25 times
+       the busy stretch at 125 MHz)
+   * - S5
+     - The ECO's repair read timing on the router's own extraction, which
+       puts the bond pad metal on every port net and one unscaled model on
+       both corners. It read the speed grade's routed setup at -1.140 ns
+       against -0.022 ns fresh, and stopped on an internal fault.
+     - serious
+     - The ECO repairs on the flow's own fresh extraction and closes with a
+       check that both views agree within 20 ps.
+     - ``make eco-close`` in every ECO run, ``make eco-view-case``
+   * - S6
+     - The locked testbench's vectors time each SPI write in 10 ns edges, so
+       the workload, latency and resets runs fail at 8 ns on a correct
+       design.
+     - moderate
+     - None in the locked files. The sign-off bench stays pending for the
+       speed grade, and the same bench runs on vectors for 8 ns.
+     - ``make bench-125`` (7 of 7), ``make bench-125-case``
