@@ -38,27 +38,28 @@ early: $(LACEWING_BUILD)/placed.def
 # LANDING CHECK
 # For each chip, sources and bench first, then the flow through placement with
 # its equivalence, early sign-off and the floorplan and scan rules. The
-# derivative's bench also runs at three bands, beside the four-band chip's
-# checks, with which it shares no file. The speed grade's sign-off bench is
-# pending (signoff/pending), so its stand-in runs the same bench on vectors
-# for 8 ns, and the bad case must see the 10 ns vectors fail.
-.PHONY: test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125
+# derivative's bench also runs at three bands, and the locked bench file on
+# the speed grade's vectors for 8 ns with its bad case, beside the four-band
+# chip's checks, with which they share no file.
+.PHONY: test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125 derived-bench bench-125-checks
 
-test: derived-top
-	$(MAKE) -j 3 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125
+test: derived-top derived-bench
+	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks
 	$(MAKE) test-chip-lacewing5
 
-test-chip-lacewing test-chip-lacewing5: test-chip-%:
+test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125: test-chip-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) -j 1 flow-ci DESIGN=$*
 	$(MAKE) -j 1 early DESIGN=$*
 
-test-chip-lacewing_125:
-	$(SIGNOFF) run signoff/lacewing_125.toml --only lock,design,bench
+bench-125-checks:
 	$(MAKE) -j 1 bench-125
 	$(MAKE) -j 1 bench-125-case
-	$(MAKE) -j 1 flow-ci DESIGN=lacewing_125
-	$(MAKE) -j 1 early DESIGN=lacewing_125
+
+# SPEED GRADE BENCH
+# tb/lacewing_125_tb.sv is written from the locked bench and must match it.
+derived-bench:
+	python3 scripts/derive_bench.py --check
 
 # PROJECT LAYOUT CHECKS
 # They read the files of the last whole sign-off run.

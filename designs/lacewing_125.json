@@ -59,13 +59,13 @@
     "sync": false
   },
   "bench": {
-    "top": "lacewing_tb",
+    "top": "lacewing_125_tb",
     "files": [
-      "tb/lacewing_tb.sv"
+      "tb/lacewing_125_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/bench125"
     ],
     "seconds": 40,
     "plusargs": [
