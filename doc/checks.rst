@@ -625,8 +625,9 @@ The speed grade
 ``make own-checks DESIGN=lacewing_125`` runs the same scripts on the speed
 grade's build (``build/lacewing_125/``) and its whole sign-off run. The
 supply EM check reads the IR files of that run, whose power is the busy
-stretch at 125 MHz, and scales it by 1.25 like the other chips. The bench
-stand-in and its bad case (``make bench-125``, ``make bench-125-case``) are
+stretch at 125 MHz, and scales it by 1.25 like the other chips. The speed
+grade's bench, the locked bench on vectors for 8 ns, and its checks
+(``make derived-bench``, ``make bench-125``, ``make bench-125-case``) are
 described in the verification plan.
 
 The ECO's view of timing

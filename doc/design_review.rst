@@ -324,6 +324,8 @@ it.
        the workload, latency and resets runs fail at 8 ns on a correct
        design.
      - moderate
-     - None in the locked files. The sign-off bench stays pending for the
-       speed grade, and the same bench runs on vectors for 8 ns.
-     - ``make bench-125`` (7 of 7), ``make bench-125-case``
+     - None in the locked files. The speed grade's sign-off bench is the
+       locked bench reading vectors written for 8 ns, and the locked vectors'
+       miss stays listed in ``signoff/pending``.
+     - sign-off ``bench`` (11 of 11 at 8 ns), ``make bench-125`` (the locked
+       file, 7 of 7), ``make bench-125-case``

@@ -915,11 +915,11 @@ Not checked on the derivative:
 The speed grade at 8 ns
 =======================
 
-The speed grade ``lacewing_125`` has the four-band chip's RTL, so its design
-file names the locked testbench, which sign-off runs with ``+period_ns=8``.
-Four runs pass there (bands, frames, host, scan) and three fail (workload,
-latency, resets) with "stream matches none of N model outcomes". The cause is
-in the locked vectors, not in the design.
+The speed grade ``lacewing_125`` has the four-band chip's RTL and is
+checked by the locked testbench at ``+period_ns=8``.
+With the locked vectors, four runs pass there (bands, frames, host, scan)
+and three fail (workload, latency, resets) with "stream matches none of N
+model outcomes". The cause is in the locked vectors, not in the design.
 
 - A single-word write frame at 25 MHz lasts 48 bits. The bench opens it on
   the falling ``adc_clk`` edge after edge S, and the last bit's rising
@@ -931,23 +931,33 @@ in the locked vectors, not in the design.
   core reset's a0 candidates. Each segment with a timed write (workload,
   latency's closed, gains and core, resets' core) then matches none.
 
-The bench, its runs and the vectors are locked, so the sign-off bench stays
-pending for the speed grade (``signoff/pending``), and with it mutants and
-coverage, which need the unmutated bench to pass. A stand-in runs the locked
-bench unchanged on vectors written for 8 ns.
+The bench, its runs and the vectors are locked. We keep them as they are and
+give the speed grade a bench that differs from the locked one only in where
+it reads its vectors.
 
 - ``python3 model/make_vectors.py --period-ns 8 --out tests/cases/bench125``
-  writes them. The frame's edge count follows from its 1,900 ns and the
-  period, floor((T/2 + 1,900 ns) / T), and the core reset's a0 candidates lie
-  2 to 13 edges after the frame. The default call is unchanged byte for byte.
-- ``make bench-125`` builds the locked bench against the speed grade's RTL
-  and runs all seven runs at ``+period_ns=8``, each from a folder in which
-  ``tests/cases/bench`` links to ``tests/cases/bench125``. Every run must end
-  in ``BENCH PASS`` with "adc_clk period 8.000 ns" in its log. All seven
-  passed, with latency 24 cycles spread 0, transform 6,182 cycles and band
-  service 14,340 cycles, as at 10 ns.
+  writes the vectors for 8 ns. The frame's edge count follows from its
+  1,900 ns and the period, floor((T/2 + 1,900 ns) / T), and the core reset's
+  a0 candidates lie 2 to 13 edges after the frame. The default call is
+  unchanged byte for byte.
+- ``tb/lacewing_125_tb.sv`` is written by ``scripts/derive_bench.py`` from
+  the locked ``tb/lacewing_tb.sv``. It renames the module to
+  ``lacewing_125_tb``, reads ``tests/cases/bench125`` and includes the
+  locked runs file. ``make derived-bench`` fails when the committed copy
+  differs from what the script writes (seen on a copy with one line
+  appended). It is the bench of ``designs/lacewing_125.json``, so sign-off
+  runs it for the bench, coverage, mutants, gate-level and power checks.
+- ``make bench-125`` builds the locked ``tb/lacewing_tb.sv`` itself against
+  the speed grade's RTL and runs all seven runs at ``+period_ns=8``, each
+  from a folder in which ``tests/cases/bench`` links to
+  ``tests/cases/bench125``. Every run must end in ``BENCH PASS`` with
+  "adc_clk period 8.000 ns" in its log. All seven passed, with latency 24
+  cycles spread 0, transform 6,182 cycles and band service 14,340 cycles, as
+  at 10 ns.
 - ``make bench-125-case`` runs the same build on the locked 10 ns vectors and
-  passes only if workload, latency and resets fail.
+  passes only if workload, latency and resets fail. The locked bench on its
+  locked vectors therefore stays a listed miss for the speed grade
+  (``signoff/pending``, row ``bench-125-locked``).
 
 Other assumptions of the bench on the period, found by reading it and by runs
 at other periods. None fails at 8 ns, and all lie in the locked files.
