@@ -63,6 +63,12 @@ if {$step eq "liberty"} {
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
+
+    # The model writer takes no path exception. In func mode scan_en deselects
+    # the scan input of chain 8's first flop, which the constraints keep only
+    # bounded and without hold, so its checks stay out of the model as they
+    # stay out of sign-off's hold.
+    set_disable_timing -from CLK -to SCD [all_registers -clock spi_sck -cells]
     write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
     # I/O SUPPLY OF THE MODEL
