@@ -5,20 +5,20 @@ lacewing,bench_latency_spread_cycles,0
 lacewing,bench_transform_cycles,6182
 lacewing,bench_workload_busy_from_ns,491835
 lacewing,bench_workload_busy_to_ns,2.29208e+06
-lacewing,cell_area_um2,784897
+lacewing,cell_area_um2,780891
 lacewing,core_area_um2,3.58163e+06
 lacewing,die_area_um2,7.93016e+06
-lacewing,excepted_endpoints,8677
-lacewing,exceptions,17
-lacewing,hold_slack_ns,0.109132
+lacewing,excepted_endpoints,8679
+lacewing,exceptions,19
+lacewing,hold_slack_ns,0.100552
 lacewing,latency_run_to_run_cycles,0
 lacewing,max_delays_ns,10
 lacewing,period_ns,10
-lacewing,power_mw,48.955
-lacewing,setup_slack_ns,0.570497
+lacewing,power_mw,48.8951
+lacewing,setup_slack_ns,0.978717
 lacewing,synth_cells,38879
 lacewing,timed_endpoints,35560
-lacewing,wire_length_um,3.11702e+06
+lacewing,wire_length_um,3.11243e+06
 lacewing5,bench_band_service_cycles,14340
 lacewing5,bench_latency_cycles,24
 lacewing5,bench_latency_spread_cycles,0
