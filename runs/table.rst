@@ -197,3 +197,49 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 0
      - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 49.809 mW
      - 0.830
+   * - ``lacewing_125`` trial: the release 1.2 four-band layout timed at 8 ns
+       (``runs/lacewing_125_layout.rst``)
+     - 5656c42
+     - timing of a routed layout
+     - -5.444
+     - -303.4
+     - n/a
+     - n/a
+     - not run
+     - 0.785
+   * - ``lacewing_125`` run 1: synthesis at 8 ns, four-band floorplan
+     - before 578d9ac
+     - ECO (stopped on LPN-0009)
+     - route -2.428 (free scan ports)
+     - n/a
+     - +0.098
+     - 0
+     - not run
+     - 0.798
+   * - ``lacewing_125`` run 2: own outline and floorplan, chain 8 bound
+     - 578d9ac, ECO of 52ed123
+     - trunk vias (FLW-0536)
+     - ECO +0.118
+     - 0.000
+     - +0.088
+     - 0
+     - not run
+     - n/a
+   * - ``lacewing_125`` run 3: front end 80 um off the west edge
+     - ed76bdd
+     - final, views
+     - ECO +0.163
+     - 0.000
+     - +0.104
+     - 0
+     - see release 1.3
+     - 0.814
+   * - ECO on fresh parasitics, four-band chip (``runs/eco_view.rst``)
+     - 52ed123
+     - final, record sign-off
+     - sign-off +0.979
+     - 0.000
+     - sign-off +0.101
+     - 0
+     - 0 counted, extra rules included; SIGNOFF PASS; 48.895 mW
+     - 0.781
