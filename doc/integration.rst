@@ -10,17 +10,17 @@ sealed modules that run continuously for 15 years at junction temperatures up
 to 125 C, which is why every supply wire was sized against a derated current
 limit.
 
-These notes describe release 1.2, which holds two chips built from one RTL:
-the four-band chip ``lacewing``, unchanged from release 1.1 (commit
-``3138bc7``), and the five-band derivative ``lacewing5`` for users who need
-the lowest bins (section The five-band derivative). Both are signed off from
-a clean build (``runs/release_1_2.rst``). Unless a section says otherwise,
-the figures are the four-band chip's, whose die is 2,380 x 3,332 um.
-Release 1.1 is laid out anew from an RTL with more gated clocks, which bring
-the peak workload's power from 55.88 mW to 48.95 mW. The die, the pad ring,
-the pinout, the macros' places and every port's timing requirement are
-those of release 1.0.1 (commit ``bb132fb``), and two cuts stand in every
-via of the ``adc_clk`` trunk as before.
+These notes describe release 1.3, which holds three chips built from one
+RTL: the four-band chip ``lacewing``, the five-band derivative ``lacewing5``
+for users who need the lowest bins (section The five-band derivative), and
+the speed grade ``lacewing_125``, the four-band chip at 125 MHz for the
+ADC's 62.5 MS/s grade (section The 125 MHz speed grade). Unless a section
+says otherwise, the figures are the four-band chip's, whose die is
+2,380 x 3,332 um. In release 1.3 the ECO stage repairs on the same
+extraction as sign-off, and ``adc_data[8]`` into chain 8's scan input keeps
+only a bound in func mode, so both 100 MHz chips were laid out again. Their
+die, pad ring, pinout, macro places and port timing requirements are those
+of release 1.2.
 
 Pinout
 ======
@@ -172,11 +172,10 @@ and the receiver. The output pads' own capacitance limit (0.7 pF to 2.63 pF)
 lies below that load, although their delay tables reach 30 pF, and the
 sign-off configuration lists their outside pins with that reason.
 
-The slacks below are the worst of each group in the func timing of the whole
-sign-off run on the release 1.1 layout at commit ``c4c782d``
-(``signoff run signoff/lacewing.toml --record``, output in
-``build/signoff/lacewing``), with 5% on-chip variation. Setup includes
-recovery and hold includes removal.
+The slacks below are the worst of each group in the func timing of the
+four-band chip's whole sign-off run of release 1.3, the record run
+(``signoff run signoff/lacewing.toml --record``, ``runs/release_1_3.rst``),
+with 5% on-chip variation. Setup includes recovery and hold includes removal.
 
 .. list-table::
    :header-rows: 1
@@ -189,51 +188,52 @@ recovery and hold includes removal.
      - Hold slack, fast
    * - ``adc_data[11:0]``, ``adc_chan``
      - valid 1.0 ns to 4.5 ns after the rising ``adc_clk`` edge
-     - 0.570 (see below)
-     - 0.785
-     - 3.359
-     - 0.726
+     - 1.830
+     - 0.249
+     - 3.964
+     - 0.526
    * - ``out_data[15:0]``, ``out_valid``, ``out_chan``
      - output delay 0 ns to 4.0 ns against ``out_clk``, 8 pF
-     - 1.143
-     - 1.279
-     - 3.750
-     - 0.298
+     - 1.138
+     - 1.270
+     - 3.745
+     - 0.297
    * - ``spi_mosi``, ``spi_cs_n``
      - driven 0 ns to 8 ns after the falling ``spi_sck`` edge
-     - 9.769
-     - 2.888
-     - 10.989
-     - 1.070
+     - 9.531
+     - 1.583
+     - 10.902
+     - 0.509
    * - ``spi_miso``
      - output delay 0 ns to 8 ns against the rising ``spi_sck`` edge, 8 pF
-     - 4.363
-     - 26.248
-     - 8.518
-     - 22.449
+     - 4.399
+     - 26.227
+     - 8.547
+     - 22.432
    * - ``rst_n``
      - delay bounded at 10 ns, no hold
-     - 4.811
+     - 6.504
      -
-     - 7.894
+     - 8.600
      -
    * - ``irq``
      - delay bounded at 10 ns, no hold, 8 pF
-     - 4.662
+     - 4.584
      -
-     - 7.767
+     - 7.745
      -
 
-The worst setup slack of the ADC bus (0.570 ns) is the scan input of chain 8,
-from ``adc_data[8]`` through its hold buffers to the scan data pin of
-``u_core.u_host.u_spi.miso_reg``, which sign-off times in func mode too. The
-capture registers of the bus (``u_capture.pad_data``) have 1.52 ns.
+The ADC bus's worst setup is the capture registers' (``u_capture.pad_data``).
+``adc_data[8]`` also feeds the scan input of chain 8's first flop, which
+``scan_en`` deselects in func mode. The constraints bound that path at one
+period and keep no hold check on it (3.979 ns of slack to the bound at the
+slow corner), and the timing models leave it out. In release 1.2 it was
+timed against ``spi_sck`` and carried 5 ns of hold buffers.
 
 All slacks are in ns, read from the sign-off timing tables of each corner
 (``timing/func/CORNER/sta.tsv``) as the worst of each group, recovery and
-removal included. At 8 pF the stream changes no earlier than 0.298 ns after
-an ``out_clk`` edge at the fast corner, and settles at least 5.1 ns before
-the next edge at the slow corner.
+removal included. At 8 pF the stream changes no earlier than 0.297 ns after
+an ``out_clk`` edge at the fast corner.
 
 Scan and test
 =============
@@ -481,6 +481,49 @@ layout: 181,099 instances and 41 ports in both netlists, 68 pin shapes in
 the abstract, the parasitics of all 48,738 nets within 0.1 fF of sign-off's,
 and the 68 port slacks of each corner's model in its board within 0.03 ns of
 sign-off's.
+
+The 125 MHz speed grade
+=======================
+
+``lacewing_125`` is the four-band chip with ``adc_clk`` at 125 MHz. Its
+pins, pad cells, pad order and edges, resets, scan chains, SPI frames,
+register map and ID are the four-band chip's, so software cannot tell the
+two apart by ID. The interface description, section Speed grade, lists what
+changes at the pins: the ADC word is stable for 4.5 ns instead of 6.5 ns, the
+stream leaves the board 4.0 ns of an 8.0 ns period, and every time counted in
+cycles is 20% shorter. SPI is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lacewing``
+     - ``lacewing_125``
+   * - die
+     - 2,380 x 3,332 um
+     - 2,390 x 3,346 um
+   * - bond pad centres
+     - Lacewing-PNA pinout
+     - Lacewing-PNA lacewing_125 pinout (``doc/pinout_lacewing_125.rst``)
+   * - ``adc_clk`` insertion to the capture registers, slow and fast corner
+     - 3.23 ns and 1.40 ns
+     - 2.65 ns and 1.11 ns
+   * - ``out_clk`` pad input after the ``adc_clk`` port, slow and fast
+     - 1.91 ns and 0.79 ns
+     - 1.23 ns and 0.51 ns
+
+The die is 10 um wider and 14 um taller than the four-band chip's, so every
+bond pad centre moves and the speed grade needs a bond diagram of its own.
+The insertion delays come from ``make clock-groups`` on each chip's final
+layout of release 1.3. Power, IR drop, supply EM and the
+clock trunk at 125 MHz are in the power integrity notes, section The 125 MHz
+speed grade.
+
+``make views DESIGN=lacewing_125`` writes the speed grade's views into
+``build/lacewing_125/views/``. They are named after the top, ``lacewing``,
+like the four-band chip's (``lacewing.gds``, ``lacewing.lef``,
+``lacewing_slow.lib`` and so on), and the SDC files have the 8 ns period
+written in. Keep the two sets apart by their folder.
 
 Open items
 ==========
