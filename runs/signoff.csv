@@ -39,3 +39,23 @@ lacewing5,setup_slack_ns,0.809123
 lacewing5,synth_cells,40360
 lacewing5,timed_endpoints,38552
 lacewing5,wire_length_um,3.64955e+06
+lacewing_125,bench_band_service_cycles,14340
+lacewing_125,bench_latency_cycles,24
+lacewing_125,bench_latency_spread_cycles,0
+lacewing_125,bench_transform_cycles,6182
+lacewing_125,bench_workload_busy_from_ns,393468
+lacewing_125,bench_workload_busy_to_ns,1.83366e+06
+lacewing_125,cell_area_um2,813555
+lacewing_125,core_area_um2,3.62867e+06
+lacewing_125,die_area_um2,7.99694e+06
+lacewing_125,excepted_endpoints,8675
+lacewing_125,exceptions,19
+lacewing_125,hold_slack_ns,0.104765
+lacewing_125,latency_run_to_run_cycles,0
+lacewing_125,max_delays_ns,8
+lacewing_125,period_ns,8
+lacewing_125,power_mw,61.1518
+lacewing_125,setup_slack_ns,0.195334
+lacewing_125,synth_cells,40042
+lacewing_125,timed_endpoints,35558
+lacewing_125,wire_length_um,3.86076e+06
