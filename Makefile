@@ -65,6 +65,13 @@ derived-bench:
 # They read the files of the last whole sign-off run.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
+# The trunk's RMS current follows the chip's adc_clk frequency.
+ifeq ($(DESIGN),lacewing_125)
+CLOCK_HZ := 125e6
+else
+CLOCK_HZ := 100e6
+endif
+
 ifeq ($(DESIGN),lacewing)
 SUPPLY_EM_OUT := build/supply_em
 PINOUT_DOC := doc/pinout.rst
@@ -79,7 +86,7 @@ checks-layout:
 	status=0; \
 	python3 scripts/supply_em.py --ir-dir $(SIGNOFF_OUT)/ir --def $(SIGNOFF_OUT)/layout/final.def --out $(SUPPLY_EM_OUT) || status=1; \
 	python3 scripts/clock_trunk.py --def $(SIGNOFF_OUT)/layout/final.def \
-		--spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; \
+		--spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --frequency $(CLOCK_HZ) || status=1; \
 	PDK_ROOT=$(PDK_ROOT) python3 scripts/check_floorplan.py --def $(LACEWING_BUILD)/6_final.def --stage final \
 		--config $(FLOW_CONFIG) || status=1; \
 	exit $$status

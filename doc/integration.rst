@@ -535,6 +535,7 @@ for both chips:
 - The 5% derate must be applied to the models by the integrator, because
   the model writer leaves it out of the delay arcs, as described above.
 - The models cover func mode only, and leave out the bounded delays of
-  ``rst_n`` and ``irq``.
+  ``rst_n`` and ``irq`` and the bound on ``adc_data[8]`` into chain 8's scan
+  input, whose checks the model writer would keep without the exception.
 - The platform has one set of extraction rules, so the slow and fast SPEF are
   the typical extraction scaled by 1.12 and 0.88 in capacitance.

@@ -17,6 +17,9 @@ PAD_CORNERS = {"slow": "slow_1p08V_3p0V_125C", "typ": "typ_1p2V_3p3V_25C", "fast
 # rst_n and irq are bounded by max-delay exceptions, which the timing model cannot hold.
 # scan_en and scan_mode are held at 0 in func.
 UNCOMPARED_PORTS = {"rst_n", "irq", "scan_en", "scan_mode", "adc_clk", "spi_sck", "out_clk"}
+# adc_data[8] into chain 8's scan input keeps only a bound in func mode, which
+# the models leave out, so sign-off's paths from it to a scan data pin are not compared.
+BOUNDED_SCAN_INPUT = ("adc_data[8]", "SCD")
 
 PIN_TOLERANCE_UM = 0.001
 SLACK_TOLERANCE_NS = 0.1
@@ -324,6 +327,8 @@ def read_signoff_slacks(path):
         if fields[0] != "slack":
             continue
         delay, role, value, endpoint, startpoint = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
+        if (startpoint, endpoint.rsplit("/", 1)[-1]) == BOUNDED_SCAN_INPUT:
+            continue
         port = endpoint if "/" not in endpoint else startpoint
         if "/" in port:
             continue

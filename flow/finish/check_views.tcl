@@ -6,8 +6,12 @@ link_design $::env(CHECK_NAME)_board
 
 # PORT CONSTRAINTS OF FUNC MODE
 # These repeat the port lines of the func constraints, since those also name
-# cells inside the chip.
-create_clock -name adc_clk -period 10.0 [get_ports adc_clk]
+# cells inside the chip. The period is the chip's, as the constraints take it.
+set adc_period 10.0
+if {[info exists ::env(LACEWING_PERIOD_NS)]} {
+    set adc_period $::env(LACEWING_PERIOD_NS)
+}
+create_clock -name adc_clk -period $adc_period [get_ports adc_clk]
 create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
 create_generated_clock -name out_clk -source [get_ports adc_clk] -divide_by 1 [get_ports out_clk]
 set_propagated_clock [all_clocks]
