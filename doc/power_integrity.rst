@@ -551,3 +551,125 @@ from its sign-off run (49.809 mW):
 
 .. include:: power_breakdown_lacewing5.rst
    :start-line: 5
+
+The 125 MHz speed grade
+-----------------------
+
+The speed grade ``lacewing_125`` has the four-band chip's grid, pad straps,
+SRAM straps and trunk rule on its own 2,390 x 3,346 um die. Every figure below
+comes from its whole sign-off at 8 ns (``signoff run signoff/lacewing_125.toml
+--record``, output in ``build/signoff/lacewing_125``), whose power is the
+busy stretch of the workload run at 125 MHz, and from ``make checks-layout
+DESIGN=lacewing_125`` on that run, which scales it by 1.25 as for the other
+chips and computes the trunk's RMS current at 125 MHz. The drop maps come
+from ``scripts/ir_map.py`` with ``--die 2390 3346``. The speed grade has no
+power goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lacewing`` (release 1.3)
+     - ``lacewing_125``
+   * - power of the busy stretch, typical corner
+     - 48.895 mW
+     - 61.152 mW
+   * - clock tree, SRAMs, pads
+     - 6.73, 6.60, 17.91 mW
+     - 7.71, 8.25, 22.37 mW
+   * - static IR drop at 1.25 times, VDD and VSS
+     - 0.41% at worst
+     - 0.30% and 0.35%
+   * - worst supply EM ratio at 1.25 times, of the derated limit
+     - 0.528
+     - 0.411, cell pins on Metal1 at (1520.1, 2400.9) um, in the front end's
+       open area below ``u_accum[3]``
+   * - pad straps, worst EM ratio
+     - 0.039
+     - 0.041
+   * - clock trunk: width, cuts, RMS current, closest net
+     - 2.000, 2, 0.231 of the limit at 100 MHz, spacing 2.786 times the rule
+     - 2.000, 2, 0.259 of the limit at 125 MHz (0.208 mA), spacing 1.286
+       times the rule
+
+The worst drop of VDD lies at (1412.2, 2404.6) um beside the CIC decimator
+(``u_core.u_front.u_cic``) and that of VSS at (1077.7, 1341.7) um at a hold
+buffer, both in open core and not in a channel between macros. Sign-off
+reads 0.238% and 0.277% at the busy stretch's own power, against its limit
+of 1.6%.
+
+.. image:: ../runs/lacewing_125_ir_map_vdd.png
+   :width: 240
+
+.. image:: ../runs/lacewing_125_ir_map_vss.png
+   :width: 240
+
+Static drop of VDD and VSS at 1.25 times the busy stretch at 125 MHz
+(``runs/lacewing_125_ir_map_vdd.png``, ``runs/lacewing_125_ir_map_vss.png``).
+
+The speed grade draws 12.197 mW more than the four-band chip's 48.955 mW of
+release 1.1, 24.9%, close to the 25% of its clock. Leakage stays. By unit
+(``doc/power_breakdown_lacewing_125.rst`` against
+``doc/power_breakdown_1_1.rst``, both from ``scripts/power_breakdown.py``),
+the units that draw most of the increase are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``lacewing`` 1.1 (mW)
+     - ``lacewing_125`` (mW)
+     - Change (mW)
+   * - pads and bond pads
+     - 17.903
+     - 22.365
+     - +4.462
+   * - CIC decimator
+     - 4.893
+     - 6.399
+     - +1.506
+   * - banks
+     - 4.670
+     - 5.925
+     - +1.255
+   * - clock tree
+     - 6.735
+     - 7.712
+     - +0.977
+   * - band decimator
+     - 1.765
+     - 2.286
+     - +0.521
+   * - butterfly
+     - 1.735
+     - 2.178
+     - +0.443
+   * - oscillator (NCO)
+     - 1.406
+     - 1.830
+     - +0.424
+   * - multiplier
+     - 1.481
+     - 1.870
+     - +0.389
+   * - sequencer and schedule
+     - 1.552
+     - 1.926
+     - +0.374
+   * - mixer
+     - 1.181
+     - 1.539
+     - +0.358
+   * - frame buffers
+     - 1.259
+     - 1.587
+     - +0.328
+   * - every other unit
+     - 4.375
+     - 5.535
+     - +1.160
+
+The stream pads and the front end switch on every cycle, so they follow the
+clock. The clock tree grows by 14.5%, less than the clock. We did not split
+that part further.
+
