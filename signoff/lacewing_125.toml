@@ -27,3 +27,13 @@ start = "build/lacewing_125/5_route.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a second cut on every via of the adc_clk trunk, drawn on the routed database"
+
+# BAND 3 RESTART
+# The bench checks no sums or frame count of band 3, and at 8 ns its reads of
+# band 3's pending restart fall on other cycles than at 10 ns. This bench
+# restarts a held band 3, averages a second pass on the same frame and checks
+# the sums.
+[[extra_bench]]
+top = "lacewing_125_restart_tb"
+files = ["tb/lacewing_125_restart_tb.sv"]
+plusargs = ["+seed=1"]
