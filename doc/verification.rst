@@ -980,3 +980,55 @@ at other periods. None fails at 8 ns, and all lie in the locked files.
 Nothing checks that ``tests/cases/bench125`` still matches its generator.
 Regenerating it with the same command gave identical files when it was made.
 
+Mutant 90 of the speed grade's draw inverts the hold path of band 3's
+pending restart (``xform_schedule.v``, the branch of ``restart_pending <=
+1'b0``), so the flag toggles in every cycle in which band 3 neither starts
+a transform nor gets a restart. At 10 ns the host run catches it because its
+read of BAND_STATUS of band 3 after reset lands in a cycle with the flag high
+(0x00020000). At 8 ns the same read lands in a cycle with the flag low, and
+no run checks the sums or the frame count of band 3 after a transform of its
+own, so the mutant survived (30 of 30, 17 of 20 in control logic, survivors
+90, 92 and 105 in the last mutant check of ``build/signoff/lacewing_125``).
+
+We added ``tb/lacewing_125_restart_tb.sv`` as an extra bench of
+``signoff/lacewing_125.toml``, run once with ``+seed=1``. It loads a window,
+the corrections of bins 0 to 63 and one frame into held band 3, sets a
+target of 2, and runs three host starts on that frame.
+
+- A RESTART written alone must show RESTART_PENDING, and the start after it
+  must give a frame count of 1 with nothing pending.
+- The second start has no restart, so every compared sum must be sat24 of
+  twice the first pass's sum, the frame count 2 and AVERAGE_DONE set.
+- START and RESTART in one write must give the first pass's sums again and
+  a frame count of 1.
+- Each irq edge must fall at offset 14,328 of an interval without a slot of
+  bands 1 to 3.
+
+After a transform of band 3 the mutant's flag is high at every even offset,
+so the second pass writes in place whatever the SPI phase. The bench passes
+on the RTL at 8 ns and 10 ns in about 2 s and fails on the mutant with 7 of
+159 checks, among them all 64 bins of the second pass (bin 1 read (591, 3)
+against (1,180, 4)). A scratch copy of the RTL with the mutation written in
+by hand gave the same log as the sign-off's mutant build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant check of ``lacewing_125``
+     - All modules
+     - Control logic
+     - Survivors
+   * - sign-off bench only
+     - 30 of 30
+     - 17 of 20
+     - 90, 92, 105
+   * - with the restart bench
+     - 30 of 30
+     - 18 of 20
+     - 92, 105
+
+The second row comes from ``signoff run signoff/lacewing_125.toml --only
+lock,design,bench,mutants,coverage -j 4`` on the sources of commit
+``3492ce9``, which adds the bench, and passed all five checks. Mutants 92 and 105 remain as
+described under Mutants. The extra bench counts for the mutant and coverage
+checks only, not at a release.
