@@ -138,5 +138,55 @@ Run 3: the front end kept 80 um off the west edge
      -
      - 0.814 mm2 of cells, 52.0%
 
+Worst setup slack by path group at the slow corner, func mode, on each
+stage of run 3 (``make timing-placed timing-cts timing-route timing-eco
+timing-final DESIGN=lacewing_125``; placement on ideal clocks and estimated
+wires, the tree on estimated wires, the routed stages on fresh extraction),
+and sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``adc_clk``
+     - ``out_clk`` (stream pins)
+     - ``spi_sck``
+     - recovery
+   * - placement
+     - -0.71, a frame buffer's read register (no SRAM lead yet)
+     - -1.62, ``out_data[0]`` (no clock latency yet)
+     - +5.06
+     - +1.10
+   * - clock tree
+     - +0.34, the same read register, with the lead
+     - +0.17, ``out_data[8]``
+     - +3.52
+     - +1.96
+   * - route
+     - +0.23, ``u_cmul.p2[32]``
+     - +0.17
+     - +3.98
+     - +2.01
+   * - ECO
+     - +0.23
+     - +0.17
+     - +3.98
+     - +2.01
+   * - final
+     - +0.23
+     - +0.17
+     - +3.98
+     - +2.01
+   * - sign-off, record run
+     - above +0.195
+     - +0.195, ``out_data[8]``
+     -
+     -
+
+The ECO's own view, with the scan ports free, read -0.022 ns before its
+repair, on paths that case analysis of ``scan_en`` removes in the reports
+above, and +0.163 ns after. Its five resized cells changed no slack of func
+mode.
+
 The clock groups and each SRAM's slacks of this layout are in the
 specification, section Speed grade lacewing_125.
