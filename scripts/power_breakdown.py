@@ -525,8 +525,10 @@ def main():
         row[kind] += dynamic
         kinds[kind] += dynamic
 
+    # Sums over some 190,000 instances in two power computations part in the
+    # last digits, so the kinds must agree to 0.1 ppm, far below the 1 uW shown.
     accounted = sum(kinds.values())
-    if abs(accounted - total_w) > 1e-9:
+    if abs(accounted - total_w) > 1e-7 * abs(total_w):
         fail(f"the kinds add up to {accounted * 1e3:.6f} mW, not {total_w * 1e3:.6f} mW")
 
     # gated subtrees
