@@ -62,13 +62,15 @@ Supplies and power-up
 Timing was analysed at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical)
 and 1.32 V and -40 C (fast). Every supply pad must be bonded. The core grid is
 fed only at the six VDD and six VSS pads, and its drop and current figures
-assume all of them. The sign-off power analysis gives 48.95 mW over the
-busy stretch of the peak workload at the typical corner (55.88 mW in release
-1.0.1), of which 17.90 mW is in the pad cells and 31.05 mW in the core: its
-cells 17.72 mW, its clock tree 6.74 mW and the SRAMs 6.60 mW. At the fast
-corner the same stretch draws about a quarter more (the power integrity
-notes, section Fast corner). The core's supply should be sized for at least
-1.25 times the typical figure, 61.2 mW, as the grid was. Each
+assume all of them. The sign-off power analysis of release 1.3 gives
+48.90 mW over the busy stretch of the peak workload at the typical corner
+(55.88 mW in release 1.0.1), of which 17.91 mW is in the pad cells and
+30.99 mW in the core: its cells 17.66 mW, its clock tree 6.73 mW and the
+SRAMs 6.60 mW. At the fast corner the same stretch draws about a quarter
+more (the power integrity notes, section Fast corner, on release 1.1). The
+core's supply should be sized for at least 1.25 times the typical figure,
+61.1 mW, as the grid was. The speed grade draws 61.15 mW at 125 MHz, 38.79 mW
+of it in the core, and needs 76.4 mW at 1.25 times. Each
 supply pad joins its own core ring by a strap of its own. The power integrity notes give the grid, its drop and its
 currents. The stream outputs switch 19 pads of 30 mA drive into up to 8 pF
 each at 100 MHz, all on the east edge, so IOVDD and IOVSS need their
@@ -457,15 +459,15 @@ serve both chips.
      - 89.0 um
      - 94.0 um
    * - power of the busy stretch, typical corner
-     - 48.95 mW, 17.90 mW of it in the pads
-     - 49.81 mW, 18.11 mW of it in the pads
+     - 48.90 mW, 17.91 mW of it in the pads
+     - 49.79 mW, 18.11 mW of it in the pads
    * - supply to size for, 1.25 times the busy stretch
-     - 61.2 mW
-     - 62.3 mW
+     - 61.1 mW
+     - 62.2 mW
 
 The bond pads keep their order and edges, but the larger die moves every
 centre, so the derivative needs a bond diagram of its own. The power comes
-from the derivative's whole sign-off at commit ``efae3ec``, and its IR drop,
+from the derivative's whole sign-off of release 1.3, and its IR drop,
 supply EM and clock trunk figures are in the power integrity notes, section
 The five-band derivative.
 

@@ -947,7 +947,7 @@ to the nearest 10 um, which for four bands gives the same die as before.
    * - core
      - 1,800.00 x 2,797.20 um, 740 rows
    * - utilization, final layout
-     - 52.2%, with 0.830 mm2 of cells
+     - 52.2%, with 0.829 mm2 of cells (release 1.3)
 
 We place the macros from the data flow, as on the four-band chip.
 
