@@ -243,3 +243,30 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 0
      - 0 counted, extra rules included; SIGNOFF PASS; 48.895 mW
      - 0.781
+   * - ``release_1_3`` four-band chip (clean build, ``make signoff``, then the release bars)
+     - 07bf8af, release bars at 96c9590
+     - sign-off, own checks, release
+     - sign-off +0.979
+     - 0.000
+     - sign-off +0.101
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 48.895 mW
+     - 0.781
+   * - ``release_1_3`` derivative (clean build, ``make signoff DESIGN=lacewing5`` with the record, then the release bars)
+     - 6670afe, own checks and release bars at 96c9590
+     - sign-off, own checks, release
+     - sign-off +0.961
+     - 0.000
+     - sign-off +0.099
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 49.789 mW
+     - 0.829
+   * - ``release_1_3`` speed grade (clean build, ``make signoff DESIGN=lacewing_125``, then the release bars)
+     - 3f2bee3, release bars at 96c9590
+     - sign-off, own checks, release
+     - sign-off +0.195
+     - 0.000
+     - sign-off +0.105
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 61.152 mW
+     - 0.814
