@@ -140,6 +140,59 @@ that path out (0.446 ns at the slow corner on the derivative). Commit
 and the derivative's own checks passed on the same build at the release
 commit.
 
+Report lines
+------------
+
+From the speed grade's release run at ``96c9590`` (``build/signoff/lacewing_125``)::
+
+    PASS  slack        39 of 39 items passed, 158 s
+    PASS  power        4 of 4 items passed, 1376 s
+    PASS  ir           2 of 2 items passed, 1830 s
+    PASS  mutants      2 of 2 items passed, 1833 s
+    PASS  lvs          28 of 28 items passed, 2207 s
+    PASS  drc          3 of 3 items passed, 2221 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lacewing_125: 31 passed; not applicable: rebuilt, levels, faults
+
+From its record run, the IR and goal items::
+
+    drop/VDD  0.23792 % (at most 1.6), 2.86 mV at u_core.u_front.u_cic._3850_ (1412.16, 2404.57)
+    drop/VSS  0.27658 % (at most 1.6), 3.32 mV at hold19849 (1077.67, 1341.68)
+    die_area_um2  7.9969e+06 (at most 8.3e+06)
+    bench_max_transform_cycles  6182 (at most 7500)
+    bench_max_band_service_cycles  14340 (at most 16384)
+    bench_max_latency_cycles  24 (at most 32)
+
+From the ECO's closing check of each chip (``logs/5_6_eco_close.log``)::
+
+    lacewing      ECO view setup slow worst: repair +0.877, fresh +0.877, difference +0.000 ns
+    lacewing5     ECO view setup slow worst: repair +0.995, fresh +0.995, difference +0.000 ns
+    lacewing_125  ECO view setup slow worst: repair +0.163, fresh +0.163, difference +0.000 ns
+    (each)        ECO view agrees with the fresh extraction within 20 ps
+
+The speed grade's closure
+-------------------------
+
+``runs/lacewing_125_layout.rst`` gives its closure by class from the 100 MHz
+layout timed at 8 ns to the final layout, with the worst paths by group at
+placement, clock tree, route, ECO and sign-off. The decisions and their
+reasons, in short:
+
+- No RTL change: synthesis at 8 ns and the flow's repairs closed every logic
+  path, and the 100 MHz chips keep their netlists.
+- The SRAM reads take the early macro clock that the 100 MHz chips already
+  have (1.0 ns at the slow corner), since a two-cycle read would cost the
+  window pass and the butterfly loop cycles and a multicycle proof.
+- Band 3's frame buffer moved to the east edge so that the front end can be
+  held in open core beside the ADC pads, out of the channels, where its 25%
+  more current would have raised the supply EM ratio.
+- The front end's region starts 80 um off the west edge, to keep the trunk
+  root free for the trunk's second cuts.
+- ``adc_data[8]`` into chain 8's scan input is bounded, since at 8 ns no
+  relation of ``adc_clk`` and the falling ``spi_sck`` edge can carry the
+  bus's 4.5 ns input delay.
+
 Figures of the release
 ----------------------
 
