@@ -18,6 +18,7 @@
     "rtl/host_access.v",
     "rtl/host_crossing.v",
     "rtl/host_regs.v",
+    "rtl/revision_field.v",
     "rtl/lacewing_core.v",
     "rtl/mixer.v",
     "rtl/nco.v",

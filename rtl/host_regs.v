@@ -50,6 +50,7 @@ module host_regs #(
     localparam [7:0]  STATUS_INDEX = 8'h02;
     localparam [7:0]  IRQ_STATUS_INDEX = 8'h03;
     localparam [7:0]  IRQ_ENABLE_INDEX = 8'h04;
+    localparam [7:0]  REVISION_INDEX = 8'h06;
     localparam [7:0]  NCO_FREQ_A_INDEX = 8'h08;
     localparam [7:0]  NCO_FREQ_B_INDEX = 8'h09;
     localparam [7:0]  LOOP_CTRL_INDEX = 8'h0A;
@@ -60,6 +61,7 @@ module host_regs #(
     localparam [31:0] SCALE_RESET = 32'h0011_2AA0;  // window halved, stages by 4, sums shifted by 17
     localparam        LOW_PAD = 8 - NUM_BANDS;
     localparam        TOP_PAD = 7 - NUM_BANDS;
+    localparam [3:0]  METAL_REVISION = 4'd0;        // raised by each metal-only change
 
     // CORE STATE
     // The core counts as down from the synchronized request until the cycle
@@ -88,6 +90,7 @@ module host_regs #(
     wire select_status = register_space && (index == STATUS_INDEX);
     wire select_irq_status = register_space && (index == IRQ_STATUS_INDEX);
     wire select_irq_enable = register_space && (index == IRQ_ENABLE_INDEX);
+    wire select_revision = register_space && (index == REVISION_INDEX);
     wire select_nco_a = register_space && (index == NCO_FREQ_A_INDEX);
     wire select_nco_b = register_space && (index == NCO_FREQ_B_INDEX);
     wire select_loop = register_space && (index == LOOP_CTRL_INDEX);
@@ -106,10 +109,10 @@ module host_regs #(
     wire any_band = |band_select;
     wire band_status_select = any_band && (index[1:0] == 2'd3);
 
-    wire host_register = select_id || select_control || select_status;
+    wire host_register = select_id || select_control || select_status || select_revision;
     wire core_register = select_irq_status || select_irq_enable || select_nco_a || select_nco_b
                          || select_loop || select_freq_a || select_freq_b || any_band;
-    wire read_only = select_id || select_freq_a || select_freq_b || band_status_select;
+    wire read_only = select_id || select_revision || select_freq_a || select_freq_b || band_status_select;
 
     // Bands 0 to 3 lie at addr[11:10] of regions 1 and 2, band 4 at regions 5
     // and 6 (addr[14] set). Below five bands, regions 5 and 6 stay unmapped.
@@ -354,6 +357,15 @@ module host_regs #(
                                     {LOW_PAD{1'b0}}, average_enable,
                                     {LOW_PAD{1'b0}}, done_enable};
 
+    // REVISION
+    wire [3:0] revision;
+
+    revision_field #(
+        .VALUE(METAL_REVISION)
+    ) u_revision (
+        .value(revision)
+    );
+
     // READ MULTIPLEXER
     reg [31:0] register_value;
     integer    read_band;
@@ -365,6 +377,7 @@ module host_regs #(
             STATUS_INDEX:     register_value = {27'd0, late_flag, accum_flag, bad_address_flag, refused_flag, core_down};
             IRQ_STATUS_INDEX: register_value = irq_status_value;
             IRQ_ENABLE_INDEX: register_value = irq_enable_value;
+            REVISION_INDEX:   register_value = {28'd0, revision};
             NCO_FREQ_A_INDEX: register_value = nco_freq_a;
             NCO_FREQ_B_INDEX: register_value = nco_freq_b;
             LOOP_CTRL_INDEX:  register_value = loop_ctrl;
