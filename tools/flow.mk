@@ -67,8 +67,8 @@ FLOW_SETTINGS := $(sort flow/config.mk $(FLOW_CONFIG))
 SYNTH_INPUTS := $(LACEWING_RTL) $(LACEWING_SDC) tools/synth.tcl
 IMPORT_INPUTS := $(LACEWING_BUILD)/synth.v $(LACEWING_SDC) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(LACEWING_BUILD)/1_synth.odb $(FLOW_SETTINGS) flow/pad.tcl flow/tracks.tcl \
-	flow/scan_swap.tcl $(FLOORPLAN_SCRIPTS) flow/rows.tcl flow/grid.tcl flow/pad_straps.tcl
-PLACE_INPUTS := $(LACEWING_BUILD)/2_floorplan.odb $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/repair_placed.tcl \
+	flow/revision_keep.tcl flow/scan_swap.tcl $(FLOORPLAN_SCRIPTS) flow/rows.tcl flow/grid.tcl flow/pad_straps.tcl
+PLACE_INPUTS := $(LACEWING_BUILD)/2_floorplan.odb $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/spares.tcl flow/repair_placed.tcl \
 	$(PLACE_SCRIPTS)
 
 # SYNTHESIS
