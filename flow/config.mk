@@ -32,6 +32,7 @@ export DIE_AREA = 0 0 2380.00 3332.00
 export CORE_AREA = 349.92 351.54 2029.92 2978.64
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_keep.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
@@ -42,6 +43,8 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare cells go in once placement is global and before legalization.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

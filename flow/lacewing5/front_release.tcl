@@ -18,3 +18,6 @@ foreach group [$region getGroups] {
 }
 odb::dbRegion_destroy $region
 utl::info FLW 505 "front-end region released, $released instances placed inside it"
+
+# SPARE CELLS
+source [file join [file dirname [info script]] .. spares.tcl]
