@@ -25,8 +25,18 @@ module revision_bit #(
     output wire value
 );
 
-    // Synthesis keeps this module's border, so that no constant passes into the
+    // The bit is a tie cell of the kit, so that no constant passes into the
     // read multiplexer and a metal change of one tie connection sets the bit.
-    assign value = VALUE;
+    generate
+        if (VALUE) begin : g_high
+            sg13g2_tiehi u_tie (
+                .L_HI(value)
+            );
+        end else begin : g_low
+            sg13g2_tielo u_tie (
+                .L_LO(value)
+            );
+        end
+    endgenerate
 
 endmodule
