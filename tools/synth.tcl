@@ -38,8 +38,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
-# Each bit of the revision field keeps its border, and so a tie cell of its own.
-set_keep_hierarchy -ports revision_bit
 set_port_buffer -none
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 link_design $top
