@@ -2,8 +2,10 @@
 # Groups of spare gates and flops for metal-only changes. They go in after
 # global placement and are fixed, so that repair and legalization work round
 # them. Every input is tied low through a tie cell and every output is left
-# open. The flops' clocks are tied too, so they stay off the clock tree and out
-# of the scan chains.
+# open. The flops' clocks are the exception: they join the core clock before
+# the tree is built, because sign-off wants a clock on every register clock
+# pin, and a flop taken into use then needs no clock tree change. Held in
+# reset, they stay out of the scan chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,7 +27,7 @@ set spare_mix {
 }
 set tie_fanout 8
 set group_reach [expr {round(250.0 * $dbu)}]
-set group_gain 10
+set group_gain 1
 set grid_pitch [expr {round(40.0 * $dbu)}]
 set group_width [expr {round(48.0 * $dbu)}]
 set clearance [expr {round(5.0 * $dbu)}]
@@ -69,6 +71,30 @@ foreach inst [$block getInsts] {
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+
+# CORE CLOCK
+# The net that clocks the most registers before the tree is built.
+set clock_loads {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        dict incr clock_loads [[$clock_pin getNet] getName]
+    }
+}
+set core_clock ""
+set core_clock_loads 0
+dict for {net_name loads} $clock_loads {
+    if {$loads > $core_clock_loads} {
+        set core_clock $net_name
+        set core_clock_loads $loads
+    }
+}
+set core_clock_net [$block findNet $core_clock]
+utl::info FLW 570 "spare flops join the clock net $core_clock of $core_clock_loads registers"
 
 # MIX
 set group_cells {}
@@ -135,8 +161,8 @@ utl::info FLW 562 "spare group places: [llength $candidates] candidates"
 
 # REGISTERS
 # Counted in bins, then covered greedily: each new group goes where it reaches
-# the most registers that no group reaches yet, while that is at least
-# group_gain registers.
+# the most registers that no group reaches yet, until every register that some
+# place can reach has a group.
 set bins {}
 set registers {}
 foreach inst [$block getInsts] {
@@ -228,7 +254,7 @@ foreach group $groups {
     set row [row_covering $y0 $x0 [expr {$x0 + $group_width}]]
     set tie_net ""
     set tie_loads $tie_fanout
-    set tie_index 0
+    set placed_ties 0
     set ties {}
     set cells {}
     set type_count {}
@@ -239,9 +265,9 @@ foreach group $groups {
             set row [row_covering [expr {$y0 + $row_index * $row_height}] $x0 [expr {$x0 + $group_width}]]
         }
         if {$master eq $tie_master} {
-            set inst_name "${name}_tie_$tie_index"
-            set inst [lindex $ties $tie_index]
-            incr tie_index
+            set inst_name "${name}_tie_$placed_ties"
+            set inst [lindex $ties $placed_ties]
+            incr placed_ties
         } else {
             set type [string map {sg13g2_ ""} [$master getName]]
             dict incr type_count $type
@@ -261,16 +287,24 @@ foreach group $groups {
         }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+            if {[$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            if {[$mterm getSigType] eq "CLOCK"} {
+                $iterm connect $core_clock_net
+                continue
+            }
+            if {[$mterm getSigType] ne "SIGNAL"} {
                 continue
             }
             if {$tie_loads == $tie_fanout} {
-                set tie_name "${name}_tie_[llength $ties]"
-                set tie [odb::dbInst_create $block $tie_master $tie_name]
+                set tie_index [llength $ties]
+                set tie [odb::dbInst_create $block $tie_master "${name}_tie_$tie_index"]
                 lappend ties $tie
-                set tie_net [odb::dbNet_create $block $tie_name]
+                set tie_net_name "${name}_low_$tie_index"
+                set tie_net [odb::dbNet_create $block $tie_net_name]
                 [$tie findITerm L_LO] connect $tie_net
-                lappend dont_touch_nets $tie_name
+                lappend dont_touch_nets $tie_net_name
                 set tie_loads 0
             }
             $iterm connect $tie_net
