@@ -30,3 +30,12 @@ start = "build/lacewing/5_route.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a second cut on every via of the adc_clk trunk, drawn on the routed database"
+
+# HOST REGISTERS
+# The bench reads BAND_SCALE of band 0 only after a reset and right after
+# writing it, so a write enable of that register stuck high goes unseen. This
+# bench writes every writable core register and reads them all back, twice.
+[[extra_bench]]
+top = "lacewing_regs_tb"
+files = ["tb/lacewing_regs_tb.sv"]
+plusargs = ["+seed=1"]

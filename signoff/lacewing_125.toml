@@ -37,3 +37,12 @@ reason = "a second cut on every via of the adc_clk trunk, drawn on the routed da
 top = "lacewing_125_restart_tb"
 files = ["tb/lacewing_125_restart_tb.sv"]
 plusargs = ["+seed=1"]
+
+# HOST REGISTERS
+# The bench reads BAND_SCALE of band 0 only after a reset and right after
+# writing it, so a write enable of that register stuck high goes unseen. This
+# bench writes every writable core register and reads them all back, twice.
+[[extra_bench]]
+top = "lacewing_regs_tb"
+files = ["tb/lacewing_regs_tb.sv"]
+plusargs = ["+seed=1"]
