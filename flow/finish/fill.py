@@ -104,6 +104,7 @@ def main():
           f"GatPoly fill {gatpoly_area / 1e6:.3f} mm2 ({100 * gatpoly_area / die_area:.1f}%)")
 
     options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
     options.write_context_info = False
     layout.write(args.out, options)
 

@@ -60,6 +60,7 @@ def main():
     print(f"merge: {top.name}, {layout.cells()} cells, extent {box.width():.2f} x {box.height():.2f} um")
 
     options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
     options.write_context_info = False
     layout.write(args.out, options)
 
