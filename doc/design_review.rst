@@ -324,8 +324,8 @@ it.
        the workload, latency and resets runs fail at 8 ns on a correct
        design.
      - moderate
-     - None in the locked files. The speed grade's sign-off bench is the
-       locked bench reading vectors written for 8 ns, and the locked vectors'
-       miss stays listed in ``signoff/pending``.
+     - The speed grade's sign-off bench is the locked bench reading vectors
+       written for 8 ns. From release 1.4 the lock holds that bench and its
+       vectors, and the verification plan keeps the 10 ns vectors' miss.
      - sign-off ``bench`` (11 of 11 at 8 ns), ``make bench-125`` (the locked
        file, 7 of 7), ``make bench-125-case``

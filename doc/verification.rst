@@ -955,9 +955,12 @@ it reads its vectors.
   cycles spread 0, transform 6,182 cycles and band service 14,340 cycles, as
   at 10 ns.
 - ``make bench-125-case`` runs the same build on the locked 10 ns vectors and
-  passes only if workload, latency and resets fail. The locked bench on its
-  locked vectors therefore stays a listed miss for the speed grade
-  (``signoff/pending``, row ``bench-125-locked``).
+  passes only if workload, latency and resets fail. The vectors of release
+  1.0.1 time each single-word SPI write in 10 ns edges (the 1,900 ns frame as
+  190 edges), and at 8 ns the frame ends on edge 238, so they fail those
+  three runs at 8 ns on a correct design. Since release 1.4 the lock holds
+  the speed grade's own bench and vectors, so sign-off no longer reports
+  this, and ``signoff/pending`` has no row for it.
 
 Other assumptions of the bench on the period, found by reading it and by runs
 at other periods. None fails at 8 ns, and all lie in the locked files.
