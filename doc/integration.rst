@@ -527,6 +527,30 @@ like the four-band chip's (``lacewing.gds``, ``lacewing.lef``,
 ``lacewing_slow.lib`` and so on), and the SDC files have the 8 ns period
 written in. Keep the two sets apart by their folder.
 
+Spare cells and the revision field
+==================================
+
+From release 1.4 each chip carries spare cells and a metal revision field in
+its base layers, so that a late change of function can be made in the metal
+layers alone (the specification, section Spare cells and the revision
+field). For the integrator:
+
+- REVISION at address 0x006 reads the metal revision in bits 3:0. It reads 0
+  on release 1.4. A host driver can tell a metal revision of the same base
+  by it, while ID (0x4C57_0104, 0x4C57_0105 for the derivative) stays.
+  Address 0x006 was unmapped before, so an access to it no longer sets
+  BAD_ADDRESS, except for a write.
+- Die, pad ring, pinout, macro places and port timing requirements are
+  those of release 1.3. The spares sit in the standard-cell rows and have no
+  port.
+- The spares' leakage and the clock pins of the spare flops, which are on
+  the core clock tree, are part of every power figure. The spare flops are
+  held in reset, so their outputs never switch, and they are on no scan
+  chain, so the chains and their lengths are those of release 1.3.
+- The hand-off netlists hold the spare cells with their tie cells. An
+  equivalence check of the netlist against the RTL sees their outputs
+  unread.
+
 Open items
 ==========
 

@@ -438,6 +438,11 @@ Registers
      - RW
      - 0x0000_0000
      - core
+   * - 0x006
+     - REVISION
+     - RO
+     - metal revision
+     - host
    * - 0x008
      - NCO_FREQ_A
      - RW
@@ -493,6 +498,16 @@ ID
 --
 
 Bits 31:16 are 0x4C57, bits 15:8 the version (1) and bits 7:0 NUM_BANDS.
+
+REVISION
+--------
+
+Bits 3:0 give the metal revision of the chip and bits 31:4 read 0. Each bit
+is the output of a tie cell, and the layout keeps a tie cell of the other
+kind beside it, so a change in the metal layers alone can set or clear any
+bit. The register reads 0 on the base layers of release 1.4, and every later
+metal-only change raises it. Like ID it can be read while the core is in
+reset, and a write sets BAD_ADDRESS and changes nothing.
 
 CONTROL
 -------
@@ -706,7 +721,7 @@ Refused accesses
 
    * - Access
      - Outcome
-   * - unmapped address, write to ID, FREQ_A, FREQ_B or BAND_STATUS
+   * - unmapped address, write to ID, REVISION, FREQ_A, FREQ_B or BAND_STATUS
      - no effect, reads 0, BAD_ADDRESS
    * - core register or memory while CORE_DOWN
      - no effect, reads 0, REFUSED

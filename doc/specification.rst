@@ -1253,6 +1253,140 @@ metal-only stage gives the trunk its second cuts as before.
 Insertion delay is counted from the ``adc_clk`` port and skew is the spread
 between the earliest and latest sink of the group.
 
+Spare cells and the revision field
+==================================
+
+From release 1.4 every chip carries spare cells and a revision field in its
+base layers, so that a late change of function can be made in the metal
+layers alone and the base masks reused.
+
+Spare cells
+-----------
+
+The spares come in groups of 28 cells, sized for the changes that a late fix
+on this design needs: a register bit with its write-1-to-clear and read
+multiplexer terms, an address decode term, a fix of a single gate, or a
+delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``sg13g2_dfrbp_1``
+     - 3
+     - a status bit or a pipeline stage with the core reset
+   * - ``sg13g2_nand2_1``
+     - 4
+     - decode terms and the gates of a sticky bit
+   * - ``sg13g2_nor2_1``
+     - 3
+     - decode terms of zero address bits
+   * - ``sg13g2_inv_1``
+     - 4
+     - polarity of a decode bit, a clear or an enable
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 2 each
+     - a term added to an existing enable or read bit
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - a sticky bit's hold-or-set, or a read term, in one gate
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a read multiplexer bit or a select
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or parity bit
+   * - ``sg13g2_buf_2``
+     - 2
+     - a long new net or a fanout split
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold fix
+
+Every input of a spare is tied low through a tie cell of its group (seven
+``sg13g2_tielo``, at most eight inputs each, which is the library's fanout
+limit), and every output is left open. The flops are held in reset by their
+tie and are added after the scan chains are stitched, so they are on no
+chain. Their clock pins join the core clock net before the tree is built,
+because sign-off requires a clock on every register clock pin, and a flop
+taken into use then needs no change to the clock tree. Each group is 35
+cells and 439 um2.
+
+``flow/spares.tcl`` places the groups after global placement. It reads the
+rows, the macros with their 40 um halos and every placement blockage (the
+trunk root's among them), and takes as candidate places the points of a
+40 um grid where four whole rows of 48 um stand 5 um clear of all of them.
+So no group lands in a macro channel or the trunk root's blockage. It then
+counts the registers in 40 um bins and adds groups greedily, each where it
+reaches the most registers that no group reaches yet within 250 um, until
+every register that a candidate can reach is covered. The spares are placed
+as FIRM on their rows, so that legalization, the tree and every repair work
+round them, and the gates and tie nets are marked dont_touch so that no
+repair removes or buffers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip
+     - Groups
+     - Spare cells
+     - Share of placed cells
+     - Area
+     - Farthest register
+   * - ``lacewing``
+     - 24
+     - 840
+     - 1.8% of 46,943
+     - 10,538 um2
+     - 268.9 um (``u_cordic``)
+   * - ``lacewing5``
+     - 31
+     - 1,085
+     - 2.1% of 50,863
+     - 13,612 um2
+     - 256.9 um (``u_loop``)
+   * - ``lacewing_125``
+     - 34
+     - 1,190
+     - 2.4% of 50,348
+     - 14,929 um2
+     - 255.4 um (``u_frames``)
+
+The farthest register is the largest distance from a register to the
+nearest group, over every unit, in the placement that the groups were
+chosen on. It lies a little over 250 um where a register stands between
+macros and no candidate place reaches it. The speed grade needs more groups
+than the four-band chip, since its front end is held in its own region
+during global placement and spreads further. The placed-cell counts are of
+the final layout without fill and decap cells. The spares' leakage is part
+of every power figure.
+
+Revision field
+--------------
+
+REVISION (address 0x006, see the interface specification) reads bits 3:0 of
+the metal revision, 0 on the base layers of release 1.4. Each bit is an
+instance of the kit's tie cell in ``rtl/revision_field.v`` (``sg13g2_tielo``
+for 0, ``sg13g2_tiehi`` for 1), so synthesis keeps one tie cell for each
+bit and the read multiplexer keeps its input. Before the floorplan's tie
+repair ``flow/revision_keep.tcl`` marks the four tie cells and their nets
+dont_touch, so each keeps its own cell and net, and after global placement
+``flow/spares.tcl`` places beside each a tie cell of the other kind
+(``g_bit[k].metal_high``) with its output open. Both are fixed. A metal
+change of one connection then sets or clears a bit.
+
+The field changes the synthesized netlist by its decode and read path, but
+the synthesizer optimizes the flat design as a whole, so any edit of the RTL
+also moves cell choices elsewhere. The four-band chip's netlist has 38,969
+cells against 38,917 at release 1.3 (52 more, four of them the revision
+ties), and the same 6,396 registers under the same names. The derivative's
+has 40,385 against 40,400 and the same 6,874 registers, and the speed
+grade's 40,102 against 40,080. The cells that changed type elsewhere are the
+synthesizer's choice and change no function: the equivalence checker proves
+each netlist equal to its RTL.
+
 Power grid
 ==========
 
