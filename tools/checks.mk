@@ -1,7 +1,7 @@
 # Scan shift and four-state simulations in the simulator, and their bad cases.
 # Included by the top Makefile from the project root.
 
-ifeq ($(DESIGN),lacewing)
+ifeq ($(DESIGN)-$(METAL),lacewing-)
 CHECKS_BUILD := build/checks
 else
 CHECKS_BUILD := $(LACEWING_BUILD)/checks

@@ -27,9 +27,24 @@ export LACEWING_PERIOD_NS := 8.0
 else
 TOP := $(DESIGN)
 endif
-LACEWING_BUILD := build/$(DESIGN)
 OTHER_TOPS := $(filter-out rtl/$(TOP).v,rtl/lacewing.v rtl/lacewing5.v)
-LACEWING_RTL := $(filter-out $(OTHER_TOPS),$(sort $(wildcard rtl/*.v)))
+CURRENT_RTL := $(filter-out $(OTHER_TOPS),$(sort $(wildcard rtl/*.v)))
+
+# BASE LAYERS AND METAL CHANGE
+# The base layout in build/DESIGN is built from the RTL of its release: each
+# file of rtl/base_1_4 stands in for the file of the same name. METAL=1
+# selects the metal-only change on that base, built from the current RTL in
+# build/DESIGN/metal.
+BASE_RTL_DIR := rtl/base_1_4
+BASE_RTL := $(foreach file,$(CURRENT_RTL),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
+BASE_BUILD := build/$(DESIGN)
+ifeq ($(METAL),1)
+LACEWING_BUILD := $(BASE_BUILD)/metal
+LACEWING_RTL := $(CURRENT_RTL)
+else
+LACEWING_BUILD := $(BASE_BUILD)
+LACEWING_RTL := $(BASE_RTL)
+endif
 LACEWING_SDC := $(wildcard constraints/*.sdc)
 PDK_ROOT ?= /opt/pdk
 
@@ -248,6 +263,7 @@ $(LACEWING_BUILD)/5_2_route.odb: $(LACEWING_BUILD)/5_route.md5
 # It writes 5_route.odb and 5_route.sdc, which the trunk via stage reads.
 eco: $(LACEWING_BUILD)/5_route.odb
 
+ifneq ($(METAL),1)
 $(LACEWING_BUILD)/5_eco.md5: FORCE | $(LACEWING_BUILD)/5_2_route.odb
 	@$(call stamp,$(ECO_INPUTS))
 
@@ -265,6 +281,7 @@ $(LACEWING_BUILD)/5_route.odb: $(LACEWING_BUILD)/5_eco.md5
 	grep -E '^(tns|wns|worst slack)|^ECO' $(LACEWING_BUILD)/logs/5_4_eco.log
 	$(MAKE) --no-print-directory eco-close ECO_CLOSE_DB=$@ ECO_CLOSE_VIEW=$(LACEWING_BUILD)/reports/5_4_eco_view.txt \
 		ECO_CLOSE_LOG=$(LACEWING_BUILD)/logs/5_6_eco_close.log || (rm -f $@; exit 1)
+endif
 
 # The stage closes on a fresh extraction of its result, timed as the timing
 # reports time it, and fails where the repair's view of the slow corner
