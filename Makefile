@@ -18,6 +18,7 @@ all: place
 
 include tools/flow.mk
 include flow/finish.mk
+include flow/metal.mk
 include tools/checks.mk
 include tests/bench3.mk
 include tests/bench125.mk
@@ -72,7 +73,7 @@ else
 CLOCK_HZ := 100e6
 endif
 
-ifeq ($(DESIGN),lacewing)
+ifeq ($(DESIGN)-$(METAL),lacewing-)
 SUPPLY_EM_OUT := build/supply_em
 PINOUT_DOC := doc/pinout.rst
 PINOUT_TITLE := Lacewing-PNA pinout

@@ -1,9 +1,10 @@
 # Paths count from the project root, where the top Makefile includes this file
 # after the flow's own make include, which sets LACEWING_BUILD and ROUTER.
 
-# The four-band chip keeps the folders of its releases; the derivative's and the
-# speed grade's lie in their build folders. Views and the GDS cell take the top's name.
-ifeq ($(DESIGN),lacewing)
+# The four-band chip's base keeps the folders of its releases; the derivative's,
+# the speed grade's and every metal change's lie in their build folders. Views
+# and the GDS cell take the top's name.
+ifeq ($(DESIGN)-$(METAL),lacewing-)
 FINISH_BUILD := build/finish
 VIEWS_BUILD := build/views
 else
