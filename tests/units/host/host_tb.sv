@@ -5,6 +5,16 @@ module host_tb;
 
     localparam NUM_BANDS = 4;
 
+    // The run script gives the metal revision of the sources under test.
+    localparam [31:0] REVISION = `HOST_REVISION;
+    localparam [14:0] REVISION_ADDRESS = 15'h0006;
+    localparam [14:0] SAT_CHANNEL_ADDRESS = 15'h0007;
+`ifdef HOST_SAT_CHANNEL
+    localparam SAT_CHANNEL_PRESENT = 1;
+`else
+    localparam SAT_CHANNEL_PRESENT = 0;
+`endif
+
     // CLOCKS AND PINS
     reg  clk = 1'b0;
     reg  sck = 1'b0;
@@ -30,6 +40,8 @@ module host_tb;
     reg  [31:0]              freq_a = 32'h1234_5678;
     reg  [31:0]              freq_b = 32'h9ABC_DEF0;
     reg                      front_sat = 1'b0;
+    reg                      front_sat_a = 1'b0;
+    reg                      front_sat_b = 1'b0;
     wire [NUM_BANDS-1:0]     band_hold;
     wire [NUM_BANDS-1:0]     band_start;
     wire [NUM_BANDS-1:0]     band_restart;
@@ -78,6 +90,10 @@ module host_tb;
         .freq_a(freq_a),
         .freq_b(freq_b),
         .front_sat(front_sat),
+`ifdef HOST_SAT_CHANNEL
+        .front_sat_a(front_sat_a),
+        .front_sat_b(front_sat_b),
+`endif
         .band_hold(band_hold),
         .band_start(band_start),
         .band_restart(band_restart),
@@ -281,6 +297,17 @@ module host_tb;
         end
     endtask
 
+    task expect_register(input [14:0] address, input [31:0] expected, input [8*64-1:0] what);
+        reg [31:0] value;
+        begin
+            read_register(address, value);
+            if (value != expected) begin
+                $display("register 0x%04h read 0x%08h, expected 0x%08h", address, value, expected);
+            end
+            check(value == expected, what);
+        end
+    endtask
+
     // Wait long enough for the core side to finish a write that ends a frame.
     task settle;
         begin
@@ -361,6 +388,172 @@ module host_tb;
         end
     endtask
 
+    // REVISION
+    task check_revision;
+        reg [31:0] value;
+        begin
+            read_register(REVISION_ADDRESS, value);
+            $display("REVISION read 0x%08h, revision %0d expected", value, REVISION);
+            check(value == REVISION, "REVISION value");
+            read_register(15'h0002, value);
+            check(value == 32'd0, "REVISION read sets no flag");
+
+            write_register(REVISION_ADDRESS, ~REVISION);
+            read_register(15'h0002, value);
+            check(value == 32'h0000_0004, "BAD_ADDRESS after a write to REVISION");
+            write_register(15'h0002, 32'h0000_0004);
+            read_register(REVISION_ADDRESS, value);
+            check(value == REVISION, "REVISION unchanged after a write");
+            read_register(15'h0000, value);
+            check(value == 32'h4C57_0104, "ID unchanged after a write to REVISION");
+        end
+    endtask
+
+    // Each bit of the field is forced as well, because at revision 0 the value
+    // alone cannot tell a read of the field from a constant 0. Verilator keeps
+    // the forced value of a net with a constant driver after release, so this
+    // check runs last.
+    task check_revision_bits;
+        reg [31:0] value;
+        begin
+            force dut.u_regs.revision = 4'b1010;
+            read_register(REVISION_ADDRESS, value);
+            check(value == 32'h0000_000A, "REVISION field bits 3 and 1 reach the read data");
+            force dut.u_regs.revision = 4'b0101;
+            read_register(REVISION_ADDRESS, value);
+            check(value == 32'h0000_0005, "REVISION field bits 2 and 0 reach the read data");
+            release dut.u_regs.revision;
+        end
+    endtask
+
+`ifdef HOST_SAT_CHANNEL
+    // SATURATION BY CHANNEL
+    // The front end raises FRONT_SAT's event as the OR of the two channel events.
+    task drive_saturation(input [1:0] channels);
+        begin
+            front_sat_a = channels[0];
+            front_sat_b = channels[1];
+            front_sat = |channels;
+        end
+    endtask
+
+    task saturation_event(input [1:0] channels);
+        begin
+            @(negedge clk);
+            drive_saturation(channels);
+            @(negedge clk);
+            drive_saturation(2'b00);
+        end
+    endtask
+
+    // From clear flags, the flags of the event and FRONT_SAT must all set on the edge that ends it.
+    task check_set_edge(input [1:0] channels);
+        begin
+            @(negedge clk);
+            check({dut.u_regs.front_status, dut.u_regs.sat_b_flag, dut.u_regs.sat_a_flag} == 3'b000,
+                  "saturation flags clear before the event");
+            drive_saturation(channels);
+            @(posedge clk);
+            #(1);
+            check({dut.u_regs.front_status, dut.u_regs.sat_b_flag, dut.u_regs.sat_a_flag} == {1'b1, channels},
+                  "channel flags and FRONT_SAT set on the same edge");
+            @(negedge clk);
+            drive_saturation(2'b00);
+        end
+    endtask
+
+    // A clearing write of both bits meets an event of the given channels in the same cycle.
+    task clear_meets_event(input [1:0] channels);
+        begin
+            fork
+                write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003);
+                begin
+                    @(negedge clk);
+                    while (!(dut.u_regs.register_write && dut.u_regs.select_sat_channel)) begin
+                        @(negedge clk);
+                    end
+                    drive_saturation(channels);
+                    @(negedge clk);
+                    drive_saturation(2'b00);
+                end
+            join
+        end
+    endtask
+
+    task check_sat_channel;
+        begin
+            expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_CHANNEL left clear by FRONT_SAT's event alone");
+            write_register(15'h0003, 32'hFFFF_FFFF);
+
+            // Channel A alone
+            check_set_edge(2'b01);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0001, "SAT_A alone");
+            expect_register(15'h0003, 32'h8000_0000, "FRONT_SAT with SAT_A");
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0001, "SAT_A sticky");
+            write_register(15'h0003, 32'h8000_0000);
+            expect_register(15'h0003, 32'd0, "FRONT_SAT cleared");
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0001, "SAT_A kept over a clear of FRONT_SAT");
+            write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0001);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_A cleared by its write");
+            expect_register(15'h0002, 32'd0, "SAT_CHANNEL accesses set no flag");
+
+            // Channel B alone
+            check_set_edge(2'b10);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0002, "SAT_B alone");
+            expect_register(15'h0003, 32'h8000_0000, "FRONT_SAT with SAT_B");
+            write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0000);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0002, "writing 0 leaves SAT_B");
+            write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0001);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0002, "clearing SAT_A leaves SAT_B");
+            write_register(SAT_CHANNEL_ADDRESS, 32'hFFFF_FFFC);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0002, "bits 31:2 of a write clear nothing");
+            write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0002);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_B cleared by its write");
+            write_register(15'h0003, 32'h8000_0000);
+
+            // Both channels
+            check_set_edge(2'b11);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003, "SAT_A and SAT_B together");
+            write_register(15'h0003, 32'h7FFF_FFFF);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003, "SAT_CHANNEL kept over a clear of the other IRQ bits");
+            expect_register(15'h0003, 32'h8000_0000, "FRONT_SAT kept over a clear of the other IRQ bits");
+            write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0002);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0001, "clearing SAT_B leaves SAT_A");
+            expect_register(15'h0003, 32'h8000_0000, "FRONT_SAT kept over a clear of SAT_CHANNEL");
+            write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0001);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_A cleared after SAT_B");
+            write_register(15'h0003, 32'h8000_0000);
+            expect_register(15'h0002, 32'd0, "SAT_CHANNEL writes set no flag");
+
+            // An event in the cycle of its clearing write leaves the bit set.
+            saturation_event(2'b10);
+            clear_meets_event(2'b01);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0001, "SAT_A event wins over its clear, SAT_B cleared");
+            saturation_event(2'b01);
+            clear_meets_event(2'b10);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0002, "SAT_B event wins over its clear, SAT_A cleared");
+            clear_meets_event(2'b11);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003, "both events win over their clears");
+            write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003);
+            expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_CHANNEL cleared");
+
+            // irq follows FRONT_SAT alone.
+            write_register(15'h0003, 32'hFFFF_FFFF);
+            write_register(15'h0004, 32'h8000_0000);
+            saturation_event(2'b01);
+            repeat (3) @(posedge clk);
+            check(irq == 1'b1, "irq from FRONT_SAT of a channel A event");
+            write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003);
+            settle;
+            check(irq == 1'b1, "irq kept over a clear of SAT_CHANNEL");
+            write_register(15'h0003, 32'h8000_0000);
+            settle;
+            check(irq == 1'b0, "irq cleared with FRONT_SAT");
+            write_register(15'h0004, 32'd0);
+        end
+    endtask
+`endif
+
     integer index;
     integer trial;
     integer late_words;
@@ -392,6 +585,18 @@ module host_tb;
         check(value == 32'h4C57_0104, "ID after pad reset");
         read_register(15'h0002, value);
         check(value == 32'd0, "STATUS clean after pad reset");
+        check((REVISION >= 1) == SAT_CHANNEL_PRESENT, "SAT_CHANNEL built in from revision 1 on");
+        check_revision;
+`ifdef HOST_SAT_CHANNEL
+        expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_CHANNEL clear after pad reset");
+`else
+        expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "0x007 reads 0 at revision 0");
+        expect_register(15'h0002, 32'h0000_0004, "BAD_ADDRESS after a read of 0x007 at revision 0");
+        write_register(15'h0002, 32'h0000_0004);
+        write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003);
+        expect_register(15'h0002, 32'h0000_0004, "BAD_ADDRESS after a write to 0x007 at revision 0");
+        write_register(15'h0002, 32'h0000_0004);
+`endif
 
         // FRONT-END REGISTERS
         write_register(15'h0008, 32'hDEAD_BEEF);
@@ -562,6 +767,9 @@ module host_tb;
         write_register(15'h0003, 32'hFFFF_FFFF);
         read_register(15'h0003, value);
         check(value == 32'd0, "IRQ_STATUS cleared");
+`ifdef HOST_SAT_CHANNEL
+        check_sat_channel;
+`endif
 
         // LATE READS
         // SCK beyond the limit and a slow port make reads late. A late word is
@@ -603,6 +811,10 @@ module host_tb;
         check(value == 32'h4C57_0104, "frame after a cut header");
 
         // HOST CORE RESET
+`ifdef HOST_SAT_CHANNEL
+        saturation_event(2'b11);
+        expect_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003, "SAT_CHANNEL set before the core reset");
+`endif
         quiesce_cycle = -1;
         reset_cycle = -1;
         fork
@@ -625,6 +837,26 @@ module host_tb;
         check(value == 32'h0000_0001, "CONTROL read back");
         read_register(15'h0002, value);
         check(value == 32'h0000_0001, "STATUS shows the core in reset");
+        expect_register(REVISION_ADDRESS, REVISION, "REVISION read while the core is down");
+        expect_register(15'h0002, 32'h0000_0001, "REVISION read while the core is down sets no flag");
+        write_register(REVISION_ADDRESS, ~REVISION);
+        expect_register(15'h0002, 32'h0000_0005, "BAD_ADDRESS, not REFUSED, for a REVISION write while down");
+        write_register(15'h0002, 32'h0000_0004);
+        expect_register(REVISION_ADDRESS, REVISION, "REVISION unchanged by a write while the core is down");
+`ifdef HOST_SAT_CHANNEL
+        expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_CHANNEL read refused while the core is down");
+        expect_register(15'h0002, 32'h0000_0003, "REFUSED after a SAT_CHANNEL read while down");
+        write_register(15'h0002, 32'h0000_0002);
+        write_register(SAT_CHANNEL_ADDRESS, 32'h0000_0003);
+        expect_register(15'h0002, 32'h0000_0003, "REFUSED after a SAT_CHANNEL write while down");
+        write_register(15'h0002, 32'h0000_0002);
+        check(core_rst_n == 1'b0, "core reset asserted for the event while down");
+        saturation_event(2'b11);
+`else
+        expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "0x007 reads 0 while the core is down at revision 0");
+        expect_register(15'h0002, 32'h0000_0005, "BAD_ADDRESS, not REFUSED, for 0x007 while down at revision 0");
+        write_register(15'h0002, 32'h0000_0004);
+`endif
         write_register(15'h0008, 32'h0000_0077);
         index = memory_writes;
         write_register(15'h1000, 32'h0000_0077);
@@ -641,6 +873,10 @@ module host_tb;
         check(value == 32'h0000_0055, "access after core reset");
         read_register(15'h0002, value);
         check(value == 32'd0, "STATUS clean after core reset");
+`ifdef HOST_SAT_CHANNEL
+        expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_CHANNEL cleared by the core reset");
+        expect_register(15'h0003, 32'd0, "FRONT_SAT cleared by the core reset");
+`endif
 
         // Core reset requested while a memory access waits for the port. The
         // read is late, and the access is dropped when the core goes down.
@@ -663,6 +899,9 @@ module host_tb;
 
         // PAD RESET IN MID-FRAME
         write_register(15'h000A, 32'h0000_0123);
+`ifdef HOST_SAT_CHANNEL
+        saturation_event(2'b11);
+`endif
         fork
             spi_frame(1'b1, 15'h1000, 4, 0);
             begin
@@ -677,6 +916,10 @@ module host_tb;
         check(value == 32'h4C57_0104, "ID after a pad reset in mid-frame");
         read_register(15'h1005, value);
         check(value == {17'h1A5A5, 15'h1005}, "memory read after a pad reset");
+        expect_register(REVISION_ADDRESS, REVISION, "REVISION after a pad reset in mid-frame");
+`ifdef HOST_SAT_CHANNEL
+        expect_register(SAT_CHANNEL_ADDRESS, 32'd0, "SAT_CHANNEL cleared by the pad reset");
+`endif
 
         // SCAN MODE RESETS
         scan_mode = 1'b1;
@@ -691,6 +934,7 @@ module host_tb;
         scan_mode = 1'b0;
 
         #(200);
+        check_revision_bits;
         if (errors == 0) begin
             $display("HOST UNIT PASS");
         end else begin

@@ -2,8 +2,30 @@
 set -eu
 cd "$(dirname "$0")/../../.."
 out=${HOST_BUILD:-build/host/unit}
+
+# SOURCES AND THEIR REVISION
+# rtl/ holds metal revision 0. Another source folder in HOST_RTL must come
+# with its own revision in HOST_REVISION, which the test expects to read.
+source=${HOST_RTL:-rtl}
+if [ "$source" = rtl ]; then
+    revision=${HOST_REVISION:-0}
+elif [ -n "${HOST_REVISION:-}" ]; then
+    revision=$HOST_REVISION
+else
+    echo "HOST_RTL=$source needs HOST_REVISION"
+    exit 2
+fi
+case $revision in
+    [0-9] | 1[0-5]) ;;
+    *) echo "HOST_REVISION=$revision is not a revision from 0 to 15"; exit 2 ;;
+esac
+# SAT_CHANNEL and its two inputs of module host come with revision 1.
+defines="-DHOST_REVISION=$revision"
+if [ "$revision" -ge 1 ]; then
+    defines="$defines -DHOST_SAT_CHANNEL"
+fi
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-modules="host spi_slave host_crossing host_regs host_access core_reset reset_sync reset_mux sync_2ff clock_gate"
+modules="host spi_slave host_crossing host_regs revision_field host_access core_reset reset_sync reset_mux sync_2ff clock_gate"
 
 # Builds host_tb from the RTL in $1 into $2 and runs it in Icarus and in Verilator from four starts.
 # Returns 0 when every run passes, 1 when every run fails and 2 when a build fails, a run gives no
@@ -20,7 +42,7 @@ simulate() {
     other=0
 
     # The kit's cell models carry specify blocks that both simulators report and skip.
-    if ! iverilog -g2012 -o "$2/host_tb.vvp" -s host_tb tests/units/host/host_tb.sv $sources 2>"$2/icarus.log"; then
+    if ! iverilog -g2012 $defines -o "$2/host_tb.vvp" -s host_tb tests/units/host/host_tb.sv $sources 2>"$2/icarus.log"; then
         grep -v sorry "$2/icarus.log"
         return 2
     fi
@@ -30,7 +52,7 @@ simulate() {
 
     # Large functions stay whole, because Verilator 5.046 can split the stimulus away from
     # the declaration of a fork's join state and then fails to compile it.
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    if ! verilator --binary --timing -j 4 $defines -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
             --output-split-cfuncs 0 --top-module host_tb -Mdir "$2/verilator" tests/units/host/host_tb.sv $sources >"$2/verilator.log" 2>&1; then
         tail -20 "$2/verilator.log"
         return 2
@@ -65,8 +87,9 @@ tally() {
 }
 
 # DESIGN
+echo "sources $source, revision $revision"
 if [ $# -eq 0 ]; then
-    simulate rtl "$out"
+    simulate "$source" "$out"
     exit $?
 fi
 
@@ -80,7 +103,7 @@ for case in "$@"; do
     mkdir -p "$out/$name/src"
     echo "case $name"
     for module in $modules; do
-        cp "rtl/$module.v" "$out/$name/src"
+        cp "$source/$module.v" "$out/$name/src"
     done
     if [ ! -f "$out/$name/src/$target.v" ]; then
         echo "case $name: $target.v is not a source of the unit test"
@@ -88,7 +111,7 @@ for case in "$@"; do
         continue
     fi
     sed -i -f "$case" "$out/$name/src/$target.v"
-    if cmp -s "$out/$name/src/$target.v" "rtl/$target.v"; then
+    if cmp -s "$out/$name/src/$target.v" "$source/$target.v"; then
         echo "case $name: the script changes nothing in $target.v"
         status=1
         continue
