@@ -191,7 +191,7 @@ class BandFilter:
         self.sums = [[0] * FILTER_TAPS_PER_PHASE for _ in range(2)]
 
     def sample(self, pair):
-        """Add one input pair. Returns ((a, b), saturated) when an output completes."""
+        """Add one input pair. Returns ((a, b), (saturated a, saturated b)) when an output completes."""
         block = self.count // DECIMATION
         position = self.count % DECIMATION
         self.count = (self.count + 1) % (DECIMATION * FILTER_TAPS_PER_PHASE)
@@ -210,7 +210,7 @@ class BandFilter:
             return None
         value_a, sat_a = band_round(finished[0])
         value_b, sat_b = band_round(finished[1])
-        return (value_a, value_b), sat_a or sat_b
+        return (value_a, value_b), (sat_a, sat_b)
 
 
 def loop_fields(loop_ctrl):
@@ -228,6 +228,8 @@ class Trace:
         self.pair_a = []        # (edge, phase A) loads of band_pair_a[15:0], one edge before the pulse
         self.frequency = []     # (edge, freq_a, freq_b) at every change
         self.saturation = []    # edges with front_sat high after them
+        self.saturation_a = []  # edges with front_sat_a high after them, a band output of channel A saturated
+        self.saturation_b = []  # the same for channel B
         self.latency = []       # (capture edge of the completing word, edge of the stream word)
 
 
@@ -262,7 +264,7 @@ def simulate(words, nco_freq_a=0, nco_freq_b=0, loop_ctrl=0, num_bands=4):
     band_value = [[0, 0] for _ in range(num_bands)]
     band_pending = [False] * num_bands
     band_events = {}
-    saturation = set()
+    saturation = (set(), set())
     total_edges = len(words) + EDGE_STREAM + 1
 
     for edge in range(total_edges + EDGE_BAND_SLOT + 32):
@@ -336,10 +338,13 @@ def simulate(words, nco_freq_a=0, nco_freq_b=0, loop_ctrl=0, num_bands=4):
                         band_pending[slot_band + 1] = True
         for band, (pair, saturated) in band_events.pop(edge, []):
             trace.bands.append((edge, band, pair[0] & MASK16, pair[1] & MASK16))
-            if saturated:
-                saturation.add(edge)
+            for channel in range(2):
+                if saturated[channel]:
+                    saturation[channel].add(edge)
 
-    trace.saturation = sorted(saturation)
+    trace.saturation_a = sorted(saturation[0])
+    trace.saturation_b = sorted(saturation[1])
+    trace.saturation = sorted(saturation[0] | saturation[1])
     trace.bands.sort()
     return trace
 
