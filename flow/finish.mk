@@ -170,12 +170,18 @@ check-views:
 		--pdk-root $(PDK_ROOT) | tee $(VIEWS_CHECK)/check_views.log
 
 # PICTURES OF THE FINAL CHIP
-# The routed chip, and its floorplan with the macros and pads named.
-picture-final: $(LACEWING_BUILD)/final.png $(LACEWING_BUILD)/floorplan.png
+# The routed chip, its floorplan with the macros and pads named, and the spare
+# cell groups.
+picture-final: $(LACEWING_BUILD)/final.png $(LACEWING_BUILD)/floorplan.png $(LACEWING_BUILD)/spares.png
 
 $(LACEWING_BUILD)/floorplan.png: $(LACEWING_BUILD)/6_final.def flow/finish/floorplan.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ \
 		openroad -gui -no_init -exit flow/finish/floorplan.tcl > $(FINISH_BUILD)/floorplan.log 2>&1
+	test -s $@
+
+$(LACEWING_BUILD)/spares.png: $(LACEWING_BUILD)/6_final.def flow/finish/spares.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ \
+		openroad -gui -no_init -exit flow/finish/spares.tcl > $(FINISH_BUILD)/spares.log 2>&1
 	test -s $@
 
 $(LACEWING_BUILD)/final.png: $(LACEWING_BUILD)/6_final.def flow/finish/picture.tcl
