@@ -45,7 +45,7 @@ early: $(LACEWING_BUILD)/placed.def
 .PHONY: test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125 derived-bench bench-125-checks
 
 test: derived-top derived-bench
-	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks
+	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks host-unit
 	$(MAKE) test-chip-lacewing5
 
 test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125: test-chip-%:
@@ -56,6 +56,17 @@ test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125: test-chip-%:
 bench-125-checks:
 	$(MAKE) -j 1 bench-125
 	$(MAKE) -j 1 bench-125-case
+
+# HOST UNIT TEST
+# The host block alone, on the RTL and on each bad case, which must fail. The
+# SAT_CHANNEL cases change nothing before metal revision 1.
+HOST_CASES := tests/cases/host/host_access.refused_on_ack.sed tests/cases/host/host_regs.band0_scale_every_write.sed \
+	tests/cases/host/host_regs.revision_not_read.sed
+
+.PHONY: host-unit
+host-unit:
+	HOST_BUILD=build/host/unit tests/units/host/run.sh
+	HOST_BUILD=build/host/cases tests/units/host/run.sh $(HOST_CASES)
 
 # SPEED GRADE BENCH
 # tb/lacewing_125_tb.sv is written from the locked bench and must match it.
