@@ -45,7 +45,7 @@ early: $(LACEWING_BUILD)/placed.def
 .PHONY: test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125 derived-bench bench-125-checks
 
 test: derived-top derived-bench
-	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks host-unit
+	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks host-unit xor-cases-small
 	$(MAKE) test-chip-lacewing5
 
 test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125: test-chip-%:
@@ -152,6 +152,50 @@ eco-compare-cases:
 	! $(ECO_CASE)/unknown_via.def > $(ECO_CASES)/unknown_via.log
 	grep 'via Via2_DC9X is defined neither' $(ECO_CASES)/unknown_via.log
 	@echo "ECO compare cases: the good case passed and every bad case failed"
+
+# METAL-ONLY GDS COMPARISON
+# Every layer but Metal1 to Metal5 and Via1 to Via4, with their pins, labels and
+# fill, must XOR to nothing between the base chip and the changed one. The
+# GDS files are read as they stand and are no prerequisites, so that a
+# comparison never starts a layout run.
+.PHONY: xor xor-cases xor-cases-small
+
+XOR_BASE ?= $(BASE_BUILD)/6_final.gds
+XOR_CHANGED ?= $(LACEWING_BUILD)/6_final.gds
+XOR_THREADS := 4
+GDS_XOR := $(PYTHON_EXE) scripts/gds_xor.py --threads $(XOR_THREADS)
+
+xor:
+	$(GDS_XOR) $(XOR_BASE) $(XOR_CHANGED)
+
+# The good cases must pass, and each bad case must fail for its own reason.
+XOR_CASES ?= $(CHECKS_BUILD)/xor
+XOR_CASE_BASE ?= $(LACEWING_BUILD)/6_final.gds
+XOR_CASE := $(PYTHON_EXE) tests/cases/xor/make_case.py --gds $(XOR_CASE_BASE)
+
+xor-cases:
+	mkdir -p $(XOR_CASES)
+	$(XOR_CASE) --case added_metal3 --out $(XOR_CASES)/added_metal3.gds
+	$(XOR_CASE) --case moved_cell --out $(XOR_CASES)/moved_cell.gds
+	$(XOR_CASE) --case removed_topmetal1 --out $(XOR_CASES)/removed_topmetal1.gds
+	$(GDS_XOR) $(XOR_CASE_BASE) $(XOR_CASE_BASE) > $(XOR_CASES)/same.log \
+		|| (tail -20 $(XOR_CASES)/same.log; exit 1)
+	$(GDS_XOR) $(XOR_CASE_BASE) $(XOR_CASES)/added_metal3.gds > $(XOR_CASES)/added_metal3.log \
+		|| (tail -20 $(XOR_CASES)/added_metal3.log; exit 1)
+	awk '$$1 == "Metal3.drawing" && $$4 == $$3 + 1' $(XOR_CASES)/added_metal3.log | grep 'not compared$$'
+	! $(GDS_XOR) $(XOR_CASE_BASE) $(XOR_CASES)/moved_cell.gds > $(XOR_CASES)/moved_cell.log
+	grep -E '^gds_xor: FAIL, .* differ: .*Activ\.drawing 1/0, .*GatPoly\.drawing 5/0, .*Cont\.drawing 6/0' \
+		$(XOR_CASES)/moved_cell.log
+	! $(GDS_XOR) $(XOR_CASE_BASE) $(XOR_CASES)/removed_topmetal1.gds > $(XOR_CASES)/removed_topmetal1.log
+	grep -E '^gds_xor: FAIL, 1 of [0-9]+ compared layers differ: TopMetal1\.drawing 126/0 \(' \
+		$(XOR_CASES)/removed_topmetal1.log
+	@echo "GDS XOR cases: both good cases passed and both bad cases failed"
+
+# The same cases on a small chip of the kit's cells, for the landing check.
+xor-cases-small:
+	mkdir -p build/xor_small
+	$(PYTHON_EXE) tests/cases/xor/make_small.py --out build/xor_small/small.gds
+	$(MAKE) --no-print-directory xor-cases XOR_CASE_BASE=build/xor_small/small.gds XOR_CASES=build/xor_small
 
 # FULL SIGN-OFF
 # Every stage from the sources to the GDS, the sign-off command and the project's own checks.
