@@ -64,20 +64,39 @@ read_fresh_parasitics trunk
 
 # REPAIR ON EXTRACTED WIRES
 # Rounds of repair and routing, each timed again on a fresh extraction, until
-# setup and hold are met. Nets that a repair changes are estimated until the
+# setup, hold and the capacitance limits are met. Nets that a repair changes are estimated until the
 # next extraction. The hold margin covers the difference to sign-off's
 # extraction.
 # The setup margin is the flow's, so that the trunk's second cuts, the fill and
 # sign-off's extraction find some slack left.
 set setup_margin 0.05
 set hold_margin 0.05
+
+# Cell pins over their capacitance limit. The output pads' pins carry the
+# board's 8 pF, which sign-off holds to their delay tables instead.
+proc cell_pins_over_capacitance {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin] && ![string match u_pad_* $pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 foreach round {1 2} {
     set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
-        puts "ECO round $round: setup and hold met, no repair"
+    set over_capacitance [llength [cell_pins_over_capacitance]]
+    if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $over_capacitance == 0} {
+        puts "ECO round $round: setup, hold and capacitance met, no repair"
         break
     }
+    puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d pins over their capacitance limit" \
+        $round $setup_slack $hold_slack $over_capacitance]
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
