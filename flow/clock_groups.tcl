@@ -65,6 +65,33 @@ foreach {group pins} $groups {
 }
 
 # ADC CAPTURE WINDOW
+proc worst_slack {kind args} {
+    set path [lindex [find_timing_paths {*}$args -path_delay $kind -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+        return "none"
+    }
+    return [format "%.3f" [get_property $path slack]]
+}
+
+# SPARE FLOPS IN USE
+# A spare flop whose data input has left its tie net serves a metal change:
+# its clock arrival against the core group's, and its worst paths.
+set core_mean [mean_arrival $core $corner]
+foreach inst [$block getInsts] {
+    if {![string match spare_g*_dfrbp_1_* [$inst getName]]} {
+        continue
+    }
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || [string match spare_g*_low_* [$data getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set clock_pin [get_pins $name/CLK]
+    puts [format "spare flop %s %-4s clock net %s arrival %.3f ns (core mean %.3f) setup %s hold %s ns" \
+        $name $corner [[[$inst findITerm CLK] getNet] getName] [clock_arrival $clock_pin $corner] $core_mean \
+        [worst_slack max -to [get_pins $name/D]] [worst_slack min -to [get_pins $name/D]]]
+}
+
 set capture_cells [get_cells -of_objects $capture]
 foreach {check kind} {setup max hold min} {
     set path [lindex [find_timing_paths -from [get_ports {adc_data[*] adc_chan}] -to $capture_cells \
@@ -79,13 +106,6 @@ foreach {check kind} {setup max hold min} {
 # SRAM READS
 # The macro branch's lead moves slack from each macro's input paths to its
 # read, so both are listed for every macro.
-proc worst_slack {kind args} {
-    set path [lindex [find_timing_paths {*}$args -path_delay $kind -sort_by_slack -group_path_count 1] 0]
-    if {$path eq ""} {
-        return "none"
-    }
-    return [format "%.3f" [get_property $path slack]]
-}
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] {
     set name $inst
