@@ -390,7 +390,7 @@ clock-groups:
 		log=$(LACEWING_BUILD)/reports/clock_groups_$$corner.log; \
 		LACEWING_BUILD=$(LACEWING_BUILD) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef PDK_ROOT=$(PDK_ROOT) \
 			$(ROUTER) -exit -no_init -threads $(TIMING_THREADS) flow/clock_groups.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-		grep -E '^(group|capture|macro) ' $$log; \
+		grep -E '^(group|capture|macro|spare) ' $$log; \
 	done
 
 # ROUTED TIMING AGAINST SIGN-OFF
