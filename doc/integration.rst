@@ -540,9 +540,12 @@ field). For the integrator:
   by it, while ID (0x4C57_0104, 0x4C57_0105 for the derivative) stays.
   Address 0x006 was unmapped before, so an access to it no longer sets
   BAD_ADDRESS, except for a write.
-- Die, pad ring, pinout, macro places and port timing requirements are
-  those of release 1.3. The spares sit in the standard-cell rows and have no
-  port.
+- The four-band chip and the speed grade keep the die, pad ring, pinout,
+  macro places and port timing requirements of release 1.3. The derivative's
+  die grew from 2,500 x 3,500 um to 2,510 x 3,514 um to hold its spares at
+  the same utilization, so its bond pads moved by up to 7 um (the
+  Lacewing-PNA lacewing5 pinout gives the new centres). The spares sit in the
+  standard-cell rows and have no port.
 - The spares' leakage and the clock pins of the spare flops, which are on
   the core clock tree, are part of every power figure. The spare flops are
   held in reset, so their outputs never switch, and they are on no scan

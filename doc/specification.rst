@@ -949,6 +949,29 @@ to the nearest 10 um, which for four bands gives the same die as before.
    * - utilization, final layout
      - 52.2%, with 0.829 mm2 of cells (release 1.3)
 
+From release 1.4 the spare cells add 0.014 mm2 and their repairs a little
+more, and on this outline the final utilization came to 52.7%. The script at
+0.856 mm2 of cells (``tclsh scripts/die_size.tcl 856000 5``) gives the
+outline that the derivative has since release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area, release 1.4 with spares
+     - 0.856 mm2
+   * - core area at 52%
+     - 5.104 mm2
+   * - die, width rounded to 10 um
+     - 2,510 x 3,514 um, 8.820 mm2 (goal at most 8.850 mm2)
+   * - core box
+     - (349.92, 351.54) to (2,160.00, 3,163.86) um
+   * - core
+     - 1,810.08 x 2,812.32 um, 744 rows
+   * - utilization, final layout
+     - 52.2%, with 0.857 mm2 of cells (release 1.4)
+
 We place the macros from the data flow, as on the four-band chip.
 
 - Transform group, south. The two banks, ``u_frame[0]`` to ``u_frame[2]``
@@ -1338,15 +1361,15 @@ repair removes or buffers them.
    * - ``lacewing``
      - 24
      - 840
-     - 1.8% of 46,943
+     - 1.8% of 46,944
      - 10,538 um2
      - 268.9 um (``u_cordic``)
    * - ``lacewing5``
-     - 31
-     - 1,085
-     - 2.1% of 50,863
-     - 13,612 um2
-     - 256.9 um (``u_loop``)
+     - 33
+     - 1,155
+     - 2.3% of 50,751
+     - 14,490 um2
+     - 264.5 um (``u_butterfly``)
    * - ``lacewing_125``
      - 34
      - 1,190
@@ -1357,9 +1380,14 @@ repair removes or buffers them.
 The farthest register is the largest distance from a register to the
 nearest group, over every unit, in the placement that the groups were
 chosen on. It lies a little over 250 um where a register stands between
-macros and no candidate place reaches it. The speed grade needs more groups
-than the four-band chip, since its front end is held in its own region
-during global placement and spreads further. The placed-cell counts are of
+macros and no candidate place reaches it. The derivative and the speed grade
+need more groups than the four-band chip, since their front end is held in a
+region of its own during global placement and spreads further, and the
+derivative has a fifth band. The spares share of 1.8% to 2.4% is the cost of
+that reach. With them the derivative's utilization came to 52.7% on its
+outline of release 1.3, over the half point that the floorplan allows, so its
+outline grew to 2,510 x 3,514 um (section Floorplan of lacewing5), which
+gives 52.2%. The placed-cell counts are of
 the final layout without fill and decap cells. The spares' leakage is part
 of every power figure.
 
