@@ -5,20 +5,20 @@ lacewing,bench_latency_spread_cycles,0
 lacewing,bench_transform_cycles,6182
 lacewing,bench_workload_busy_from_ns,491835
 lacewing,bench_workload_busy_to_ns,2.29208e+06
-lacewing,cell_area_um2,780891
+lacewing,cell_area_um2,793330
 lacewing,core_area_um2,3.58163e+06
 lacewing,die_area_um2,7.93016e+06
-lacewing,excepted_endpoints,8679
+lacewing,excepted_endpoints,8675
 lacewing,exceptions,19
-lacewing,hold_slack_ns,0.100552
+lacewing,hold_slack_ns,0.098249
 lacewing,latency_run_to_run_cycles,0
 lacewing,max_delays_ns,10
 lacewing,period_ns,10
-lacewing,power_mw,48.8951
-lacewing,setup_slack_ns,0.978717
-lacewing,synth_cells,38879
-lacewing,timed_endpoints,35560
-lacewing,wire_length_um,3.11243e+06
+lacewing,power_mw,50.3197
+lacewing,setup_slack_ns,0.942485
+lacewing,synth_cells,38931
+lacewing,timed_endpoints,35558
+lacewing,wire_length_um,3.11745e+06
 lacewing5,bench_band_service_cycles,14340
 lacewing5,bench_latency_cycles,24
 lacewing5,bench_latency_spread_cycles,0
@@ -45,17 +45,17 @@ lacewing_125,bench_latency_spread_cycles,0
 lacewing_125,bench_transform_cycles,6182
 lacewing_125,bench_workload_busy_from_ns,393468
 lacewing_125,bench_workload_busy_to_ns,1.83366e+06
-lacewing_125,cell_area_um2,813555
+lacewing_125,cell_area_um2,829036
 lacewing_125,core_area_um2,3.62867e+06
 lacewing_125,die_area_um2,7.99694e+06
 lacewing_125,excepted_endpoints,8675
 lacewing_125,exceptions,19
-lacewing_125,hold_slack_ns,0.104765
+lacewing_125,hold_slack_ns,0.101539
 lacewing_125,latency_run_to_run_cycles,0
 lacewing_125,max_delays_ns,8
 lacewing_125,period_ns,8
-lacewing_125,power_mw,61.1518
-lacewing_125,setup_slack_ns,0.195334
-lacewing_125,synth_cells,40042
+lacewing_125,power_mw,62.4713
+lacewing_125,setup_slack_ns,0.185763
+lacewing_125,synth_cells,40064
 lacewing_125,timed_endpoints,35558
-lacewing_125,wire_length_um,3.86076e+06
+lacewing_125,wire_length_um,3.81029e+06
