@@ -25,20 +25,20 @@ lacewing5,bench_latency_spread_cycles,0
 lacewing5,bench_transform_cycles,6182
 lacewing5,bench_workload_busy_from_ns,491835
 lacewing5,bench_workload_busy_to_ns,2.29208e+06
-lacewing5,cell_area_um2,829344
-lacewing5,core_area_um2,5.03496e+06
-lacewing5,die_area_um2,8.75e+06
+lacewing5,cell_area_um2,857489
+lacewing5,core_area_um2,5.09052e+06
+lacewing5,die_area_um2,8.82014e+06
 lacewing5,excepted_endpoints,9375
 lacewing5,exceptions,19
-lacewing5,hold_slack_ns,0.099388
+lacewing5,hold_slack_ns,0.097591
 lacewing5,latency_run_to_run_cycles,0
 lacewing5,max_delays_ns,10
 lacewing5,period_ns,10
-lacewing5,power_mw,49.7892
-lacewing5,setup_slack_ns,0.9606
-lacewing5,synth_cells,40360
+lacewing5,power_mw,53.7916
+lacewing5,setup_slack_ns,0.576841
+lacewing5,synth_cells,40345
 lacewing5,timed_endpoints,38552
-lacewing5,wire_length_um,3.6471e+06
+lacewing5,wire_length_um,4.09111e+06
 lacewing_125,bench_band_service_cycles,14340
 lacewing_125,bench_latency_cycles,24
 lacewing_125,bench_latency_spread_cycles,0
