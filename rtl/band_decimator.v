@@ -11,7 +11,9 @@ module band_decimator #(
     output reg  [NUM_BANDS-2:0]         band_valid,    // bit d is band d+1
     output wire [16*(NUM_BANDS-1)-1:0]  band_a,
     output wire [16*(NUM_BANDS-1)-1:0]  band_b,
-    output reg                          band_sat
+    output reg                          band_sat,
+    output reg                          band_sat_a,
+    output reg                          band_sat_b
 );
 
     localparam integer BANDS = NUM_BANDS - 1;
@@ -230,11 +232,15 @@ module band_decimator #(
         if (!rst_n) begin
             band_valid <= {BANDS{1'b0}};
             band_sat <= 1'b0;
+            band_sat_a <= 1'b0;
+            band_sat_b <= 1'b0;
         end else begin
             for (d = 0; d < BANDS; d = d + 1) begin
                 band_valid[d] <= load & (load_band == d[2:0]);
             end
             band_sat <= load & (saturated_a | saturated_b);
+            band_sat_a <= load & saturated_a;
+            band_sat_b <= load & saturated_b;
         end
     end
 

@@ -13,6 +13,8 @@ module frontend #(
     output wire [31:0]             freq_a,
     output wire [31:0]             freq_b,
     output wire                    front_sat,
+    output wire                    front_sat_a,
+    output wire                    front_sat_b,
     output wire [15:0]             out_data,
     output wire                    out_valid,
     output wire                    out_chan,
@@ -145,7 +147,9 @@ module frontend #(
         .band_valid(band_pair_valid[NUM_BANDS-1:1]),
         .band_a(band_pair_a[16*NUM_BANDS-1:16]),
         .band_b(band_pair_b[16*NUM_BANDS-1:16]),
-        .band_sat(front_sat)
+        .band_sat(front_sat),
+        .band_sat_a(front_sat_a),
+        .band_sat_b(front_sat_b)
     );
 
 endmodule

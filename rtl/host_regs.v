@@ -30,6 +30,8 @@ module host_regs #(
     input  wire [31:0]              freq_a,
     input  wire [31:0]              freq_b,
     input  wire                     front_sat,
+    input  wire                     front_sat_a,
+    input  wire                     front_sat_b,
     // bands
     output wire [NUM_BANDS-1:0]     band_hold,
     output wire [NUM_BANDS-1:0]     band_start,
@@ -51,6 +53,7 @@ module host_regs #(
     localparam [7:0]  IRQ_STATUS_INDEX = 8'h03;
     localparam [7:0]  IRQ_ENABLE_INDEX = 8'h04;
     localparam [7:0]  REVISION_INDEX = 8'h06;
+    localparam [7:0]  SAT_CHANNEL_INDEX = 8'h07;
     localparam [7:0]  NCO_FREQ_A_INDEX = 8'h08;
     localparam [7:0]  NCO_FREQ_B_INDEX = 8'h09;
     localparam [7:0]  LOOP_CTRL_INDEX = 8'h0A;
@@ -61,7 +64,7 @@ module host_regs #(
     localparam [31:0] SCALE_RESET = 32'h0011_2AA0;  // window halved, stages by 4, sums shifted by 17
     localparam        LOW_PAD = 8 - NUM_BANDS;
     localparam        TOP_PAD = 7 - NUM_BANDS;
-    localparam [3:0]  METAL_REVISION = 4'd0;        // raised by each metal-only change
+    localparam [3:0]  METAL_REVISION = 4'd1;        // raised by each metal-only change
 
     // CORE STATE
     // The core counts as down from the synchronized request until the cycle
@@ -91,6 +94,7 @@ module host_regs #(
     wire select_irq_status = register_space && (index == IRQ_STATUS_INDEX);
     wire select_irq_enable = register_space && (index == IRQ_ENABLE_INDEX);
     wire select_revision = register_space && (index == REVISION_INDEX);
+    wire select_sat_channel = register_space && (index == SAT_CHANNEL_INDEX);
     wire select_nco_a = register_space && (index == NCO_FREQ_A_INDEX);
     wire select_nco_b = register_space && (index == NCO_FREQ_B_INDEX);
     wire select_loop = register_space && (index == LOOP_CTRL_INDEX);
@@ -110,7 +114,7 @@ module host_regs #(
     wire band_status_select = any_band && (index[1:0] == 2'd3);
 
     wire host_register = select_id || select_control || select_status || select_revision;
-    wire core_register = select_irq_status || select_irq_enable || select_nco_a || select_nco_b
+    wire core_register = select_irq_status || select_irq_enable || select_sat_channel || select_nco_a || select_nco_b
                          || select_loop || select_freq_a || select_freq_b || any_band;
     wire read_only = select_id || select_revision || select_freq_a || select_freq_b || band_status_select;
 
@@ -320,6 +324,24 @@ module host_regs #(
         end
     end
 
+    // SATURATION BY CHANNEL
+    // Set by the same events as FRONT_SAT, on the same edge. A set wins over a
+    // clear in the same cycle.
+    reg        sat_a_flag;
+    reg        sat_b_flag;
+
+    wire [1:0] sat_channel_clear = (register_write && select_sat_channel) ? cmd_wdata[1:0] : 2'd0;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            sat_a_flag <= 1'b0;
+            sat_b_flag <= 1'b0;
+        end else begin
+            sat_a_flag <= (sat_a_flag && !sat_channel_clear[0]) || front_sat_a;
+            sat_b_flag <= (sat_b_flag && !sat_channel_clear[1]) || front_sat_b;
+        end
+    end
+
     always @(posedge write_clock or negedge core_rst_n) begin
         if (!core_rst_n) begin
             done_enable <= {NUM_BANDS{1'b0}};
@@ -378,6 +400,7 @@ module host_regs #(
             IRQ_STATUS_INDEX: register_value = irq_status_value;
             IRQ_ENABLE_INDEX: register_value = irq_enable_value;
             REVISION_INDEX:   register_value = {28'd0, revision};
+            SAT_CHANNEL_INDEX: register_value = {30'd0, sat_b_flag, sat_a_flag};
             NCO_FREQ_A_INDEX: register_value = nco_freq_a;
             NCO_FREQ_B_INDEX: register_value = nco_freq_b;
             LOOP_CTRL_INDEX:  register_value = loop_ctrl;

@@ -48,6 +48,8 @@ module lacewing_core #(
     wire [31:0]              freq_a;
     wire [31:0]              freq_b;
     wire                     front_sat;
+    wire                     front_sat_a;
+    wire                     front_sat_b;
     wire [NUM_BANDS-1:0]     band_hold;
     wire [NUM_BANDS-1:0]     band_start;
     wire [NUM_BANDS-1:0]     band_restart;
@@ -89,6 +91,8 @@ module lacewing_core #(
         .freq_a(freq_a),
         .freq_b(freq_b),
         .front_sat(front_sat),
+        .front_sat_a(front_sat_a),
+        .front_sat_b(front_sat_b),
         .band_hold(band_hold),
         .band_start(band_start),
         .band_restart(band_restart),
@@ -129,6 +133,8 @@ module lacewing_core #(
         .freq_a(freq_a),
         .freq_b(freq_b),
         .front_sat(front_sat),
+        .front_sat_a(front_sat_a),
+        .front_sat_b(front_sat_b),
         .out_data(stream_data),
         .out_valid(out_valid),
         .out_chan(out_chan),
