@@ -83,3 +83,36 @@ check-sim-cases:
 	grep -E '^xprop' $(CHECKS_BUILD)/cases/xprop_no_reset.log
 	grep -q 'xprop: FAIL, control outputs unknown' $(CHECKS_BUILD)/cases/xprop_no_reset.log
 	@echo "simulation cases: the good case passed and every bad case failed"
+
+# SATURATION FLAGS
+# The chip bench of the per-channel saturation flags, from four two-state
+# starts and then from X, on the RTL with probes and on a netlist at the pins.
+# The base's RTL, without SAT_CHANNEL, must fail it on those reads alone. Each
+# runs on the design's top, so the speed grade takes the four-band bench.
+SATURATION_REVISION := 1
+SATURATION_NETLIST ?= $(LACEWING_BUILD)/6_final.v
+SATURATION_BUILD := $(CHECKS_BUILD)/saturation
+
+.PHONY: check-saturation-rtl check-saturation-netlist check-saturation-cases
+
+check-saturation-rtl:
+	python3 tests/saturation/run.py --sources rtl --top $(TOP) --revision $(SATURATION_REVISION) \
+		--out $(SATURATION_BUILD)/rtl
+	python3 tests/saturation/run.py --sources rtl --top $(TOP) --revision $(SATURATION_REVISION) \
+		--out $(SATURATION_BUILD)/rtl_x -- $(SIMULATE) --top saturation_tb -f
+
+check-saturation-netlist:
+	python3 tests/saturation/run.py --netlist $(SATURATION_NETLIST) --top $(TOP) --revision $(SATURATION_REVISION) \
+		--out $(SATURATION_BUILD)/netlist
+	python3 tests/saturation/run.py --netlist $(SATURATION_NETLIST) --top $(TOP) --revision $(SATURATION_REVISION) \
+		--out $(SATURATION_BUILD)/netlist_x -- $(SIMULATE) --top saturation_tb -f
+
+check-saturation-cases:
+	rm -rf $(SATURATION_BUILD)/base_rtl && mkdir -p $(SATURATION_BUILD)/base_rtl
+	cp rtl/*.v $(SATURATION_BUILD)/base_rtl/ && cp $(BASE_RTL_DIR)/*.v $(SATURATION_BUILD)/base_rtl/
+	! python3 tests/saturation/run.py --sources $(SATURATION_BUILD)/base_rtl --top $(TOP) --revision 0 --pins-only \
+		--out $(SATURATION_BUILD)/base > $(SATURATION_BUILD)/base.log 2>&1
+	grep -q 'ERROR SAT_A alone after the first channel A event: read 0x00000000 from 0x007' \
+		$(SATURATION_BUILD)/base/run1.log
+	! grep ' ERROR ' $(SATURATION_BUILD)/base/run1.log | grep -v 'from 0x00[27]'
+	@echo "saturation cases: the base's RTL failed, on SAT_CHANNEL and STATUS reads only"
