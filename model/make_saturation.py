@@ -2,8 +2,9 @@
 
 Run from the repository root as ``python3 model/make_saturation.py``. It writes
 tests/cases/saturation/events.hex, which tests/saturation/saturation_tb.sv reads
-with $readmemh. The ADC words are held constant in stretches, and each stretch
-that puts a channel near a phase of pi steps its band-0 phase by half a turn.
+with $readmemh on either chip top. The ADC words are held constant in
+stretches, and each stretch that puts a channel near a phase of pi steps its
+band-0 phase by half a turn.
 The band-1 filter overshoots such a step, so one band-1 output of that channel
 saturates near each end of the stretch.
 """
@@ -35,6 +36,10 @@ STRETCHES = [
     (36000, LEVEL, LEVEL),
 ]
 EDGES = 42000                    # model length, past the end of the bench's checks
+
+# Band counts of the chip tops. Bands 3 and up give no output within EDGES, so
+# both tops share events.hex while the model gives them the same events.
+CHIP_BANDS = {"lacewing": 4, "lacewing5": 5}
 
 # The bench serves each event with SPI frames before the next one comes.
 EVENT_MASKS = [1, 1, 2, 2, 3, 3]
@@ -72,10 +77,20 @@ def main():
     parser.add_argument("--out", default=OUT, help="output folder (tests/cases/saturation)")
     options = parser.parse_args()
 
-    trace = frontend.simulate(stretch_words(STRETCHES, EDGES))
-    events = saturation_events(trace)
+    stimulus = stretch_words(STRETCHES, EDGES)
+    chip_events = {}
+    for chip, bands in CHIP_BANDS.items():
+        chip_events[chip] = saturation_events(frontend.simulate(stimulus, num_bands=bands))
+    events = chip_events["lacewing"]
     for edge, mask in events:
         print(f"saturation at edge {edge}: channel {'AB'[mask - 1] if mask < 3 else 'A and B'}")
+    for chip, other in chip_events.items():
+        if chip == "lacewing":
+            continue
+        if other != events:
+            sys.exit(f"{chip} at {CHIP_BANDS[chip]} bands has events {other}, not those of lacewing, "
+                     "so it needs an events file of its own")
+        print(f"{chip}: the same events at {CHIP_BANDS[chip]} bands")
 
     # The bench's plan of reads and clears assumes this order and spacing.
     if [mask for _, mask in events] != EVENT_MASKS:

@@ -10,6 +10,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
+# Chip tops. The bench instantiates the first unless CHIP_TOP names another.
+TOPS = ("lacewing", "lacewing5")
 MACROS = (
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
@@ -114,8 +116,10 @@ def judge(name, log, returncode, figures, errors_shown):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--sources", help="folder of the chip's RTL, lacewing5.v left out")
+    source.add_argument("--sources", help="folder of the chip's RTL, the other top's file left out")
     source.add_argument("--netlist", help="netlist of the chip")
+    parser.add_argument("--top", choices=TOPS, default=TOPS[0],
+                        help="chip top: lacewing (also the speed grade) or the five-band lacewing5")
     parser.add_argument("--revision", type=int, required=True, help="metal revision that REVISION must read")
     parser.add_argument("--pins-only", action="store_true",
                         help="check the RTL at its pins and over SPI alone, without probes")
@@ -133,11 +137,16 @@ def main():
         fail(f"{args.cases}/events.hex is missing")
 
     defines = []
+    if args.top != TOPS[0]:
+        defines.append(f"-DCHIP_TOP={args.top}")
     if args.sources:
         folder = pathlib.Path(args.sources)
-        design = sorted(path for path in folder.glob("*.v") if path.name != "lacewing5.v")
+        others = {f"{top}.v" for top in TOPS if top != args.top}
+        design = sorted(path for path in folder.glob("*.v") if path.name not in others)
         if not design:
             fail(f"no RTL in {folder}")
+        if not (folder / f"{args.top}.v").is_file():
+            fail(f"no {args.top}.v in {folder}")
         if not args.pins_only:
             defines.append("-DSATURATION_PROBES")
         kind = f"RTL of {folder}" + (" at its pins" if args.pins_only else " with probes")
@@ -145,14 +154,23 @@ def main():
         netlist = pathlib.Path(args.netlist)
         if not netlist.is_file():
             fail(f"netlist {netlist} is missing")
+        if args.top not in MODULE.findall(netlist.read_text()):
+            fail(f"netlist {netlist} has no module {args.top}")
         design = [netlist]
         kind = f"netlist {netlist}"
     plusargs = [f"+revision={args.revision}", f"+cases={args.cases}"]
+    if args.top != TOPS[0]:
+        kind = f"{args.top}, {kind}"
     print(f"saturation: {kind}, revision {args.revision}")
 
     # ANOTHER SIMULATOR
     # One run, in which the kit's own cell models serve the RTL and the netlist alike.
     if args.command:
+        # A top given to the simulator itself must be the same one.
+        given = [word.split("=", 1)[1] for word in args.command
+                 if word.startswith(("-DCHIP_TOP=", "+define+CHIP_TOP="))]
+        if any(top != args.top for top in given):
+            fail(f"the simulator's command names top {' '.join(given)}, not {args.top}")
         file_list = out / "saturation.f"
         entries = defines + [str(path) for path in kit_models(True) + design]
         entries += [str(HERE / "saturation_tb.sv")] + plusargs

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CHIP_TOP
+`define CHIP_TOP lacewing
+`endif
+
 module saturation_tb;
 
     // PINS
@@ -19,7 +23,7 @@ module saturation_tb;
     logic        scan_mode = 1'b0;
     logic        scan_en = 1'b0;
 
-    lacewing dut (
+    `CHIP_TOP dut (
         .adc_clk(adc_clk),
         .adc_data(adc_data),
         .adc_chan(adc_chan),

@@ -4,11 +4,11 @@ cd "$(dirname "$0")/../../.."
 out=${HOST_BUILD:-build/host/unit}
 
 # SOURCES AND THEIR REVISION
-# rtl/ holds metal revision 0. Another source folder in HOST_RTL must come
+# rtl/ holds metal revision 1. Another source folder in HOST_RTL must come
 # with its own revision in HOST_REVISION, which the test expects to read.
 source=${HOST_RTL:-rtl}
 if [ "$source" = rtl ]; then
-    revision=${HOST_REVISION:-0}
+    revision=${HOST_REVISION:-1}
 elif [ -n "${HOST_REVISION:-}" ]; then
     revision=$HOST_REVISION
 else
