@@ -2,6 +2,8 @@
 # Connects the spare cells that the patch names on the routed base and routes
 # the touched nets. No instance is added, removed, moved or resized, so only
 # wires and vias on Metal1 to Metal5 change.
+# The router's Tcl has no package path of its own, so the system's tcllib is named.
+lappend auto_path /usr/share/tcltk
 package require json
 
 set build $::env(METAL_BUILD)
@@ -34,7 +36,8 @@ foreach net_name [dict get $patch new_nets] {
 }
 set touched {}
 set connections 0
-foreach connection [dict get $patch connect] {
+# The revision bits' moves to their partner tie cells are connections too.
+foreach connection [concat [dict get $patch connect] [dict get $patch revision]] {
     set inst [$block findInst [dict get $connection inst]]
     if {$inst eq "NULL"} {
         utl::error FLW 581 "patch names no instance [dict get $connection inst]"
@@ -44,9 +47,12 @@ foreach connection [dict get $patch connect] {
     if {$iterm eq "NULL" || $net eq "NULL"} {
         utl::error FLW 582 "patch connection [dict get $connection inst]/[dict get $connection pin] to [dict get $connection net] names nothing"
     }
+    # The spares and their tie nets are dont_touch against the flow's repairs.
+    $inst setDoNotTouch 0
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set touched [$old getName] 1
+        $old setDoNotTouch 0
         $iterm disconnect
     }
     $iterm connect $net
