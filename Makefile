@@ -41,12 +41,21 @@ early: $(LACEWING_BUILD)/placed.def
 # its equivalence, early sign-off and the floorplan and scan rules. The
 # derivative's bench also runs at three bands, and the locked bench file on
 # the speed grade's vectors for 8 ns with its bad case, beside the four-band
-# chip's checks, with which they share no file.
+# chip's checks, with which they share no file. Then the host unit test, the
+# saturation bench on the RTL, the XOR's and the patch script's cases, and the
+# metal patch of the four-band chip derived and mapped on its placed base.
 .PHONY: test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125 derived-bench bench-125-checks
 
 test: derived-top derived-bench
-	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks host-unit xor-cases-small
+	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks host-unit \
+		xor-cases-small eco-patch-cases saturation-rtl
 	$(MAKE) test-chip-lacewing5
+	$(MAKE) metal-patch-placed
+
+.PHONY: saturation-rtl
+saturation-rtl:
+	$(MAKE) -j 1 check-saturation-rtl
+	$(MAKE) -j 1 check-saturation-cases
 
 test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125: test-chip-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage
@@ -58,15 +67,58 @@ bench-125-checks:
 	$(MAKE) -j 1 bench-125-case
 
 # HOST UNIT TEST
-# The host block alone, on the RTL and on each bad case, which must fail. The
-# SAT_CHANNEL cases change nothing before metal revision 1.
-HOST_CASES := tests/cases/host/host_access.refused_on_ack.sed tests/cases/host/host_regs.band0_scale_every_write.sed \
+# The host block alone, on the RTL and on each bad case, which must fail, and
+# on the base's RTL at revision 0, where the SAT_CHANNEL cases change nothing.
+HOST_BASE_CASES := tests/cases/host/host_access.refused_on_ack.sed tests/cases/host/host_regs.band0_scale_every_write.sed \
 	tests/cases/host/host_regs.revision_not_read.sed
 
 .PHONY: host-unit
 host-unit:
 	HOST_BUILD=build/host/unit tests/units/host/run.sh
-	HOST_BUILD=build/host/cases tests/units/host/run.sh $(HOST_CASES)
+	HOST_BUILD=build/host/cases tests/units/host/run.sh tests/cases/host/*.sed
+	rm -rf build/host/base_rtl && mkdir -p build/host/base_rtl
+	cp rtl/*.v build/host/base_rtl/ && cp $(BASE_RTL_DIR)/*.v build/host/base_rtl/
+	HOST_RTL=build/host/base_rtl HOST_REVISION=0 HOST_BUILD=build/host/base tests/units/host/run.sh
+	HOST_RTL=build/host/base_rtl HOST_REVISION=0 HOST_BUILD=build/host/base_cases \
+		tests/units/host/run.sh $(HOST_BASE_CASES)
+
+# METAL PATCH CASES
+# The patch script on a small chip: the good case, then bases it must refuse
+# (no spare flop, no spare within reach, a register with a preset) and a
+# broken patch that its check must find.
+ECO_PATCH_CASES := build/eco_patch_cases
+ECO_PATCH := python3 scripts/eco_patch.py --mode-port= --work $(ECO_PATCH_CASES)/work
+
+.PHONY: eco-patch-cases metal-patch-placed
+eco-patch-cases:
+	python3 tests/cases/eco_patch/make_cases.py $(ECO_PATCH_CASES)
+	$(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/base.def --new-netlist $(ECO_PATCH_CASES)/new.v \
+		--json $(ECO_PATCH_CASES)/patch.json > $(ECO_PATCH_CASES)/good.log
+	! $(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/no_flop.def --new-netlist $(ECO_PATCH_CASES)/new.v \
+		> $(ECO_PATCH_CASES)/no_flop.log
+	grep 'need a spare flop' $(ECO_PATCH_CASES)/no_flop.log
+	! $(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/far.def --new-netlist $(ECO_PATCH_CASES)/new.v > $(ECO_PATCH_CASES)/far.log
+	grep 'no free spare within' $(ECO_PATCH_CASES)/far.log
+	! $(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/base.def --new-netlist $(ECO_PATCH_CASES)/preset.v \
+		> $(ECO_PATCH_CASES)/preset.log
+	grep 'has a preset' $(ECO_PATCH_CASES)/preset.log
+	python3 tests/cases/eco_patch/make_cases.py $(ECO_PATCH_CASES) --break
+	! $(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/base.def --new-netlist $(ECO_PATCH_CASES)/new.v \
+		--check $(ECO_PATCH_CASES)/broken.json > $(ECO_PATCH_CASES)/broken.log
+	grep 'differs: r_first' $(ECO_PATCH_CASES)/broken.log
+	@echo "ECO patch cases: the good case passed and every bad case was refused"
+
+# The patch derived from the current RTL's netlist and mapped on the placed
+# base, which has its spares but no clock tree yet, so the new flops keep the
+# core clock's root net.
+metal-patch-placed: $(LACEWING_BUILD)/placed.def
+	$(MAKE) --no-print-directory synth METAL=1
+	mkdir -p $(LACEWING_BUILD)/metal
+	python3 scripts/eco_patch.py --base-def $(LACEWING_BUILD)/placed.def --new-netlist $(LACEWING_BUILD)/metal/synth.v \
+		--work $(LACEWING_BUILD)/metal/patch_placed --json $(LACEWING_BUILD)/metal/patch_placed.json \
+		--report $(LACEWING_BUILD)/metal/patch_placed.txt > $(LACEWING_BUILD)/metal/patch_placed.log 2>&1 \
+		|| (tail -20 $(LACEWING_BUILD)/metal/patch_placed.log; exit 1)
+	grep -E '^(Result|Points compared)' $(LACEWING_BUILD)/metal/patch_placed.txt
 
 # SPEED GRADE BENCH
 # tb/lacewing_125_tb.sv is written from the locked bench and must match it.
@@ -199,12 +251,26 @@ xor-cases-small:
 
 # FULL SIGN-OFF
 # Every stage from the sources to the GDS, the sign-off command and the project's own checks.
+# The base layout of release 1.4 from its RTL, the metal change on it, the
+# sign-off command on the change and the own checks, with those of the change.
 signoff:
-	$(MAKE) eco
-	$(MAKE) finish
+	$(MAKE) base
+	$(MAKE) metal METAL=1
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks METAL=1 || status=1; \
+	$(MAKE) metal-checks METAL=1 || status=1; \
+	exit $$status
+
+# METAL CHANGE CHECKS
+# The XOR of the change against its base and the XOR's bad cases on the base,
+# and the saturation bench on the change's final netlist.
+.PHONY: metal-checks
+metal-checks:
+	status=0; \
+	$(MAKE) xor || status=1; \
+	$(MAKE) xor-cases XOR_CASE_BASE=$(BASE_BUILD)/6_final.gds || status=1; \
+	$(MAKE) check-saturation-netlist SATURATION_NETLIST=$(LACEWING_BUILD)/6_final.v || status=1; \
 	exit $$status
 
 clean-build:
