@@ -11,9 +11,9 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [files]
-synth = "build/lacewing/synth.v"
-def = "build/lacewing/6_final.def"
-gds = "build/lacewing/6_final.gds"
+synth = "build/lacewing/metal/synth.v"
+def = "build/lacewing/metal/6_final.def"
+gds = "build/lacewing/metal/6_final.gds"
 
 # PEAK WORKLOAD POWER
 # Specification, section Power grid, Workload power: at most 52.0 mW over the
@@ -22,14 +22,16 @@ gds = "build/lacewing/6_final.gds"
 figure = "power_mw"
 max = 52.0
 
-# METAL-ONLY ECO
-# The trunk via stage starts from the ECO's routed database. Wires and vias on
-# Metal1 to Metal5 may change, the contacts and the top metals of the grid may not.
+# METAL-ONLY CHANGE
+# Release 1.4.1 is made on the routed base of release 1.4 in metal alone:
+# the same cells in the same places, fill too, the same clock tree, ports,
+# pins and outline, and unchanged contacts and top metals. Wires and vias on
+# Metal1 to Metal5 may change, and connections with them.
 [frozen]
-start = "build/lacewing/5_route.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/lacewing/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a second cut on every via of the adc_clk trunk, drawn on the routed database"
+reason = "the per-channel saturation flags, connected on the spare cells of the 1.4 base in metal only"
 
 # HOST REGISTERS
 # The bench reads BAND_SCALE of band 0 only after a reset and right after

@@ -15,18 +15,20 @@ sdc = ["constraints/shift.sdc"]
 vars = { LACEWING_PERIOD_NS = "8.0" }
 
 [files]
-synth = "build/lacewing_125/synth.v"
-def = "build/lacewing_125/6_final.def"
-gds = "build/lacewing_125/6_final.gds"
+synth = "build/lacewing_125/metal/synth.v"
+def = "build/lacewing_125/metal/6_final.def"
+gds = "build/lacewing_125/metal/6_final.gds"
 
-# METAL-ONLY ECO
-# The trunk via stage starts from the ECO's routed database. Wires and vias on
-# Metal1 to Metal5 may change, the contacts and the top metals of the grid may not.
+# METAL-ONLY CHANGE
+# Release 1.4.1 is made on the routed base of release 1.4 in metal alone:
+# the same cells in the same places, fill too, the same clock tree, ports,
+# pins and outline, and unchanged contacts and top metals. Wires and vias on
+# Metal1 to Metal5 may change, and connections with them.
 [frozen]
-start = "build/lacewing_125/5_route.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/lacewing_125/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a second cut on every via of the adc_clk trunk, drawn on the routed database"
+reason = "the per-channel saturation flags, connected on the spare cells of the 1.4 base in metal only"
 
 # BAND 3 RESTART
 # The bench checks no sums or frame count of band 3, and at 8 ns its reads of
