@@ -554,6 +554,25 @@ field). For the integrator:
   equivalence check of the netlist against the RTL sees their outputs
   unread.
 
+Per-channel saturation, release 1.4.1
+=====================================
+
+Release 1.4.1 is a metal-only change of each chip's release 1.4 base layers
+(the specification, section Metal-only changes). For the integrator:
+
+- SAT_CHANNEL at address 0x007 tells which channel's band output saturated
+  (bit 0 channel A, bit 1 channel B), sticky and write 1 to clear. FRONT_SAT,
+  ``irq`` and every other register behave as before. A host driver that
+  finds REVISION at 1 or more can read it after a FRONT_SAT interrupt.
+- REVISION reads 1.
+- Die, pad ring, pinout, macro places, scan chains and port timing
+  requirements are those of release 1.4 on each chip. The base masks, from
+  the wells to Cont, and the top metals are the same, so only the masks of
+  Metal1 to Metal5 and Via1 to Via4 are new.
+- The four flops of the change (two per-channel event registers in the band
+  decimator and the two flags) are spare flops, which are on no scan chain,
+  so scan does not reach them.
+
 Open items
 ==========
 

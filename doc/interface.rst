@@ -443,6 +443,11 @@ Registers
      - RO
      - metal revision
      - host
+   * - 0x007
+     - SAT_CHANNEL
+     - W1C
+     - 0x0000_0000
+     - core, from metal revision 1
    * - 0x008
      - NCO_FREQ_A
      - RW
@@ -505,9 +510,40 @@ REVISION
 Bits 3:0 give the metal revision of the chip and bits 31:4 read 0. Each bit
 is the output of a tie cell, and the layout keeps a tie cell of the other
 kind beside it, so a change in the metal layers alone can set or clear any
-bit. The register reads 0 on the base layers of release 1.4, and every later
-metal-only change raises it. Like ID it can be read while the core is in
+bit. The register reads 0 on the base layers of release 1.4 and 1 after the
+metal change of release 1.4.1, and every later metal-only change raises
+it. Like ID it can be read while the core is in
 reset, and a write sets BAD_ADDRESS and changes nothing.
+
+SAT_CHANNEL
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Set by
+   * - 0
+     - SAT_A
+     - W1C
+     - a band output of channel A saturating
+   * - 1
+     - SAT_B
+     - W1C
+     - a band output of channel B saturating
+
+The register is present from metal revision 1 (release 1.4.1), and the
+address is unmapped on revision 0. FRONT_SAT in IRQ_STATUS is set by either
+event, and each flag is set on the same ``adc_clk`` edge as FRONT_SAT by the
+event of its own channel. The flags are sticky, and writing 1 to a bit clears
+it, while writing 0 leaves it. An event in the same cycle as a write that
+clears its bit leaves the bit set. The core reset (``rst_n`` or CORE_RESET)
+clears both, and an access while the core is down is refused like any core
+register. Clearing FRONT_SAT leaves the flags, and clearing a flag leaves
+FRONT_SAT and ``irq``, so a host that takes the interrupt reads SAT_CHANNEL
+to find the input to turn down, and clears both registers.
 
 CONTROL
 -------

@@ -1415,6 +1415,87 @@ grade's 40,102 against 40,080. The cells that changed type elsewhere are the
 synthesizer's choice and change no function: the equivalence checker proves
 each netlist equal to its RTL.
 
+Metal-only changes
+==================
+
+Release 1.4.1 adds the per-channel saturation flags to every chip in the
+metal layers alone, on the base layers of release 1.4, and a later late
+change takes the same path.
+
+What may change
+---------------
+
+- Wires and vias on Metal1 to Metal5 and Via1 to Via4, with their pins,
+  labels and fill, the connections of existing instances and new nets.
+- Nothing else. No instance is added, removed, moved, flipped or resized,
+  and the wells, implants, Activ, GatPoly, Cont, the pads, the macros and
+  TopMetal1, TopMetal2 and their vias stay as they are.
+
+The base
+--------
+
+``build/DESIGN`` holds the base layout of release 1.4, built by ``make base``
+from the RTL of that release. ``rtl/base_1_4`` keeps the release 1.4 text of
+the five files that the change edits, and the flow reads those in place of
+the current ones (``tools/flow.mk``). We keep the base's RTL rather than its
+synthesized netlist because the repository holds no netlists, and because
+synthesis of the same text gives the same netlist byte for byte, and the
+flow the same layout, so the base GDS can be rebuilt from committed files
+after the RTL has moved on. ``make signoff`` rebuilds the base, makes the
+change on it and signs the change off.
+
+Deriving the patch
+------------------
+
+``scripts/eco_patch.py`` derives the patch from the RTL, by these steps.
+
+1. The current RTL is synthesized as for any layout, into
+   ``build/DESIGN/metal/synth.v``.
+2. The base's routed DEF and the new netlist are read with the functions of
+   the kit's Liberty. Register outputs, pad outputs and SRAM outputs are free
+   inputs matched by instance name, ``scan_en`` is held at 0 and
+   ``scan_mode`` is compared at 0.
+3. Every compare point (register data and reset pins, clock gate enables,
+   pad drivers) of the new netlist is compared with the base's. Bit-parallel
+   random simulation proposes equivalences and SAT proves or refutes each one.
+   A proof that runs out of budget stops the script.
+4. For each changed point the script looks for a condition under which the
+   base's net on the pin still holds, proves it, and builds logic only for
+   the rest. The new logic is cut at nets proved equal or complementary to a
+   base net with fewer than eight loads.
+5. The patch logic is mapped onto the spare cell types alone (ABC against a
+   copy of the kit's Liberty that holds only those types), new registers onto
+   spare flops, which keep their clock leaf where it carries the register's
+   clock, and every gate onto the nearest free spare of its type within
+   600 um. The derivative's host registers had too few spares of some types
+   within 400 um, the script's first reach, for the flags' decode and read
+   terms.
+6. A revision bit whose tie kind differs moves its read multiplexer load onto
+   the partner tie cell.
+7. The patched base is proved equal to the new netlist at every compare
+   point before the patch and its report are written.
+
+Making and checking the change
+------------------------------
+
+``flow/metal_eco.tcl`` applies the patch to the base's ``6_final.odb``, takes
+the wires off every touched net, routes those nets by incremental global
+routing and detailed routing, and stops if the instance count or any
+instance's master, place or orientation changed. The trunk via stage, the
+final database, the GDS and the views then follow in ``build/DESIGN/metal``
+as for any layout (``METAL=1``).
+
+- Sign-off's ``equiv`` compares the change's final netlist with the current
+  RTL's synthesized netlist, and ``rtl`` with the RTL.
+- Sign-off's ``[frozen]`` holds the change to the base's ``6_final.def``:
+  placement, base layers with fill, clock tree, ports, pins, pin order and
+  outline, and Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+- ``make xor METAL=1`` XORs the base's and the change's GDS on every layer
+  but Metal1 to Metal5 and Via1 to Via4, and ``make xor-cases`` shows it
+  failing on a moved cell and a removed TopMetal1 strap.
+- The saturation bench runs on the change's final netlist, and the clock
+  group report lists each spare flop in use with its clock arrival.
+
 Power grid
 ==========
 

@@ -14,6 +14,9 @@ base:
 
 ifeq ($(METAL),1)
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+# The derivative's host registers have too few spares of some types within
+# 400 um for the saturation flags, so every chip allows 600 um.
+METAL_REACH := 600
 METAL_PATCH := $(LACEWING_BUILD)/patch.json
 METAL_INPUTS := $(LACEWING_BUILD)/patch.json $(BASE_BUILD)/6_final.odb flow/metal_eco.tcl flow/route_layers.tcl
 
@@ -23,11 +26,12 @@ metal-patch: $(METAL_PATCH)
 
 $(LACEWING_BUILD)/patch.md5: FORCE | $(LACEWING_BUILD)/synth.v
 	@mkdir -p $(LACEWING_BUILD)
-	@$(call stamp,$(LACEWING_BUILD)/synth.v $(BASE_BUILD)/6_final.def scripts/eco_patch.py)
+	@$(call stamp,$(LACEWING_BUILD)/synth.v $(BASE_BUILD)/6_final.def scripts/eco_patch.py flow/metal.mk)
 
 $(METAL_PATCH): $(LACEWING_BUILD)/patch.md5
 	python3 scripts/eco_patch.py --base-def $(BASE_BUILD)/6_final.def --new-netlist $(LACEWING_BUILD)/synth.v \
-		--lef $(PLATFORM_LEF) --work $(LACEWING_BUILD)/patch --json $@.new --report $(LACEWING_BUILD)/patch_report.txt \
+		--lef $(PLATFORM_LEF) --reach $(METAL_REACH) --work $(LACEWING_BUILD)/patch --json $@.new \
+		--report $(LACEWING_BUILD)/patch_report.txt \
 		> $(LACEWING_BUILD)/patch.log 2>&1 || (tail -20 $(LACEWING_BUILD)/patch.log; exit 1)
 	mv $@.new $@
 	grep -E '^(PATCH|SPARES|NET)' $(LACEWING_BUILD)/patch_report.txt | head -40
