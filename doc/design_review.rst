@@ -329,3 +329,83 @@ it.
        vectors, and the verification plan keeps the 10 ns vectors' miss.
      - sign-off ``bench`` (11 of 11 at 8 ns), ``make bench-125`` (the locked
        file, 7 of 7), ``make bench-125-case``
+
+Metal change risks
+------------------
+
+Releases 1.4 and 1.4.1 were not put through a separate review either. We
+listed the risks of the spare cells, the revision field and the metal-only
+change from their design and from the first runs, each with the test or run
+that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 32
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The synthesizer optimizes the whole design at once, so the new RTL's
+       netlist differs from the base in cells throughout, and a patch cut
+       at matching nets alone needed 74 cells, more than the groups near
+       the host registers hold.
+     - serious
+     - The patch script keeps a changed point's old net under a condition
+       that it proves, and builds logic only for the rest (47 AND nodes to
+       10 on ``response_data[0]``), and proves the patched base equal at
+       every point.
+     - patch report of each chip, sign-off ``equiv`` and ``rtl`` on the
+       change
+   * - M2
+     - Sign-off wants a clock on every register clock pin, and a spare flop
+       taken into use would change the clock tree.
+     - serious
+     - The spare flops join the core clock before the tree is built, and a
+       flop taken into use keeps its leaf.
+     - sign-off ``constrained`` on the base, ``frozen`` item ``clock_tree``
+       on the change
+   * - M3
+     - Repair or dead-logic removal takes out or buffers a spare whose output
+       is open, or merges the revision tie cells.
+     - serious
+     - Spare gates, tie cells and tie nets are dont_touch; the revision ties
+       are marked before the tie repair and each has its own partner.
+     - spare counts in each chip's final DEF, sign-off ``structure``
+   * - M4
+     - The change needs a type that no group within reach has left.
+     - moderate
+     - 600 um reach for every chip; the script stops where a type runs out.
+     - ``make eco-patch-cases`` (the far case), the spares left in each
+       patch report
+   * - M5
+     - A metal change moves or alters a base layer shape, or the router
+       rewires a top metal.
+     - serious
+     - The change touches connections only, and its script stops if an
+       instance's count, master, place or orientation changed.
+     - ``make xor`` and its cases, sign-off ``frozen``
+   * - M6
+     - The base cannot be rebuilt once the RTL has moved on.
+     - serious
+     - ``rtl/base_1_4`` keeps the five files of release 1.4, and GDS files
+       are written without timestamps.
+     - the base's GDS of each release 1.4.1 build against the release 1.4
+       build's, byte for byte
+   * - M7
+     - New nets on size-1 spares run up to 1.2 mm between the band
+       decimator and the host registers.
+     - moderate
+     - None needed where slack stays: the flags' paths run from register to
+       register in a whole period.
+     - sign-off ``slack`` and ``electrical`` on the change, ``make
+       clock-groups METAL=1`` (the spare flops in use)
+   * - M8
+     - The spares take the derivative over the utilization band on its
+       release 1.3 outline.
+     - moderate
+     - Its outline grew to 2,510 x 3,514 um (the specification, section
+       Floorplan of lacewing5).
+     - ``make checks-layout DESIGN=lacewing5`` (floorplan check)

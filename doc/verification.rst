@@ -829,6 +829,74 @@ the failing log in edge count and in the value of word 47, but not in the
 time of the check (192,748 ns against 191,468 ns). Sign-off's ``gatesim``
 has not been rerun.
 
+Spare cells, revision field and metal change
+============================================
+
+Release 1.4 puts spare cells and the revision field into the base layers,
+and release 1.4.1 adds the per-channel saturation flags in metal only. These
+tests cover them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+     - Bad case that must fail
+   * - host unit test, ``make host-unit``
+     - REVISION value, a refused write that changes nothing, a read while
+       the core is down, at the revision that the run script gives for each
+       source folder (1 for ``rtl/``, 0 for the base's RTL). From revision 1,
+       SAT_CHANNEL at the host block's pins: set with FRONT_SAT on the same
+       edge, sticky, write 1 to clear per bit, set wins over a clear,
+       reset by both resets, refused while the core is down; unmapped at
+       revision 0
+     - ``host_regs.revision_not_read`` (the read path of REVISION cut),
+       ``host_regs.sat_clear_wins`` and ``host_regs.sat_clear_both``
+   * - saturation bench, ``make check-saturation-rtl``,
+       ``check-saturation-netlist``
+     - the chip at its pins with ADC words that saturate band 1 of channel A,
+       then B, then both, at the edges that ``model/make_saturation.py``
+       writes from the model; SAT_CHANNEL and FRONT_SAT after each event,
+       per-bit clears, set wins over a timed clear, ``irq`` two edges after
+       each event and at no other time, REVISION; on the RTL the probed
+       events and flags match the model edge for edge
+     - ``make check-saturation-cases``: the base's RTL fails, on SAT_CHANNEL
+       and STATUS reads only
+   * - register bench ``tb/lacewing_regs_tb.sv``, a sign-off extra bench of
+       the four-band chip and the speed grade
+     - every writable core register read back after writes to all the others,
+       twice, and after a core reset
+     - mutant 105 (BAND_SCALE of band 0 loaded on every register write),
+       caught in sign-off's mutant check
+   * - ``tests/units/schedule/scan_difference.sh``
+     - one clock edge of ``xform_schedule`` with and without mutant 92 from
+       any state, for scan mode, where every state can be loaded
+     - the module against itself must report no difference
+   * - ``make xor``, ``make xor-cases``, ``make xor-cases-small``
+     - the change's GDS against the base's on every layer but Metal1 to
+       Metal5 and Via1 to Via4
+     - a moved cell (Activ, GatPoly, Cont differ) and a removed TopMetal1
+       strap; an added Metal3 box must pass
+   * - ``make eco-patch-cases``, ``make metal-patch-placed``
+     - the patch script on a small chip, and the four-band chip's patch
+       derived and mapped on its placed base in the landing check
+     - a base without a spare flop, one without a spare within reach, a new
+       register with a preset, and a broken patch that the script's check
+       must refuse
+   * - sign-off ``equiv``, ``rtl``, ``frozen``, ``slack``
+     - the change's netlist equal to the new RTL's and to the RTL, the base
+       layers, placement and clock tree held, timing at every corner in
+       both modes
+     - not written by the project
+
+The saturation bench drives band 1 into saturation only on the positive
+side, and bands 2 to 4 give no output within its 42,000 edges, so their path
+to the flags is not exercised. Its netlist runs are zero-delay. The four
+flops of the change are spare flops on no scan chain, so scan does not test
+them. Mutant 92 (91 on the derivative) changes a next state from a loadable
+state, as the script shows, but sign-off's mutant check runs benches on the
+RTL, which has no chains, so it stays a survivor.
+
 Regenerating the vectors
 ========================
 
