@@ -192,7 +192,12 @@ EQUIVALENCE_LIBS := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 EQUIVALENCE_NETLIST ?= $(LACEWING_BUILD)/placed.v
 EQUIVALENCE_DIR = $(realpath $(LACEWING_BUILD))/equivalence$(EQUIVALENCE_SUFFIX)
 
-equivalence: $(LACEWING_BUILD)/placed.def
+$(LACEWING_BUILD)/placed.v: $(LACEWING_BUILD)/placed.def
+$(LACEWING_BUILD)/6_final.v: $(LACEWING_BUILD)/6_final.def
+
+# The netlist is the prerequisite, so that the final netlist of a metal change
+# starts no placement in its folder.
+equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) -o $(EQUIVALENCE_DIR)/ref.v \
 		--findings $(EQUIVALENCE_DIR)/findings.txt $(LACEWING_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
