@@ -5,6 +5,7 @@ import argparse
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 
@@ -130,7 +131,9 @@ def main():
                         help="another simulator's command, to which a file list is appended, in place of Verilator")
     args = parser.parse_args()
 
+    # A build left by a stopped run can hold precompiled headers that no longer fit.
     out = pathlib.Path(args.out).resolve()
+    shutil.rmtree(out / "obj", ignore_errors=True)
     out.mkdir(parents=True, exist_ok=True)
     os.chdir(ROOT)
     if not (pathlib.Path(args.cases) / "events.hex").is_file():
