@@ -448,7 +448,7 @@ serve both chips.
      - ``lacewing5``
    * - die
      - 2,380 x 3,332 um
-     - 2,500 x 3,500 um
+     - 2,510 x 3,514 um (2,500 x 3,500 um before release 1.4)
    * - SRAM macros
      - 11
      - 13
@@ -457,17 +457,18 @@ serve both chips.
      - Lacewing-PNA lacewing5 pinout (``doc/pinout_lacewing5.rst``)
    * - closest bond pads, east edge
      - 89.0 um
-     - 94.0 um
-   * - power of the busy stretch, typical corner
-     - 48.90 mW, 17.91 mW of it in the pads
-     - 49.79 mW, 18.11 mW of it in the pads
+     - 95.0 um
+   * - power of the busy stretch, typical corner, release 1.4
+     - 50.32 mW, 17.90 mW of it in the pads
+     - 53.79 mW, 18.10 mW of it in the pads
    * - supply to size for, 1.25 times the busy stretch
-     - 61.1 mW
-     - 62.2 mW
+     - 62.9 mW
+     - 67.2 mW
 
 The bond pads keep their order and edges, but the larger die moves every
 centre, so the derivative needs a bond diagram of its own. The power comes
-from the derivative's whole sign-off of release 1.3, and its IR drop,
+from each chip's whole sign-off of release 1.4 (``runs/release_1_4.rst``),
+and the derivative's IR drop,
 supply EM and clock trunk figures are in the power integrity notes, section
 The five-band derivative.
 
@@ -543,8 +544,9 @@ field). For the integrator:
 - The four-band chip and the speed grade keep the die, pad ring, pinout,
   macro places and port timing requirements of release 1.3. The derivative's
   die grew from 2,500 x 3,500 um to 2,510 x 3,514 um to hold its spares at
-  the same utilization, so its bond pads moved by up to 7 um (the
-  Lacewing-PNA lacewing5 pinout gives the new centres). The spares sit in the
+  the same utilization, so its bond pads moved, the east edge's by 10 um
+  outward and by up to 30 um along the edge, as its pitch grew from 94 to
+  95 um (the Lacewing-PNA lacewing5 pinout gives the new centres). The spares sit in the
   standard-cell rows and have no port.
 - The spares' leakage and the clock pins of the spare flops, which are on
   the core clock tree, are part of every power figure. The spare flops are
