@@ -2170,6 +2170,11 @@ def run_flow(args, settings, log):
             weights[kind] = weights.get(kind, 1.0) * 3.0
     plan.choose_clocks()
     plan.choose_cut_nets()
+    # No spare buffer splits a net yet, so a net that every equivalent copy
+    # would take over the fanout limit stops the patch.
+    over = [net.warning for net in plan.cut_nets.values() if net.warning]
+    if over:
+        raise EcoError(f"over the fanout limit of {args.max_fanout}: " + "; ".join(over))
     patch = write_patch(plan, revision_entries, revision_nets)
     times["patch"] = time.time() - stage
 
