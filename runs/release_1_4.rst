@@ -30,7 +30,7 @@ Every run was made in a clean clone of the repository with an empty
      - ``4fb4106``, 03:51 to 05:07 UTC
      - SIGNOFF PASS, 30 passed
      - all passed but ``check-views`` (below), exit 2
-     - SIGNOFF PASS, 31 passed, at ``0639b34``, 05:39 to 06:37 UTC
+     - SIGNOFF PASS, 31 passed, at ``0639b34``, 05:39 to 06:33 UTC
    * - ``lacewing_125``
      - ``6088d1c``, 02:42 to 03:53 UTC
      - SIGNOFF PASS, 30 passed
