@@ -646,3 +646,34 @@ if the check fails on it. On the four-band chip it read setup +0.240 ns and
 hold -0.608 ns against +0.675 and +0.262 ns fresh, and stopped with
 ``FLW-0554`` (``runs/eco_view.rst``).
 
+
+The metal-only change
+---------------------
+
+Release 1.4.1 adds checks of its own, which ``make metal-checks METAL=1`` and
+the landing check run.
+
+- ``scripts/gds_xor.py`` XORs the base's GDS and the change's, flat and
+  layer by layer, on every layer/datatype present in either file except
+  Metal1 to Metal5 and Via1 to Via4 with their pins, labels and fill, and
+  compares the texts on the compared layers by string and place. It reads the
+  layer names from the kit's layer properties at run time. It exits 0 only
+  when every compared layer XORs to nothing, and a layer in one file only
+  counts as a difference. ``make xor-cases`` must see it pass on the GDS
+  against itself and against a copy with a Metal3 box added, and fail on a
+  copy with one ``sg13g2_inv_1`` moved by one site (Activ, GatPoly and Cont
+  differ) and on one with a TopMetal1 strap removed; ``make xor-cases-small``
+  runs the same cases on a small chip of the kit's cells. The XOR merges
+  each layer, so a shape drawn twice in one place is seen only in the shape
+  counts, and it reads nothing of cell names or properties.
+- ``scripts/eco_patch.py`` proves the patched base equal to the new netlist at
+  every compare point before it writes a patch, and stops on an undecided
+  proof, a type that runs out within reach, a register with a preset and a
+  net that the patch would take over the fanout limit. ``make
+  eco-patch-cases`` runs it on a small chip, where it must pass the good
+  case and refuse a base without a spare flop, one without a spare within
+  reach, a new register with a preset and a broken patch.
+- ``flow/metal_eco.tcl`` stops if the instance count, or any instance's
+  master, place or orientation, changed while the patch was routed.
+- The saturation bench and the host unit test are described in the
+  verification plan.
