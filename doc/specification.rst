@@ -1833,8 +1833,13 @@ The project's own scripts check what the sign-off command does not measure.
      - Against release 1.0, rebuilt from its commit, no component is added,
        removed, moved or given another master, and an XOR of the two GDS
        files finds no difference off Metal1 to TopMetal2 and their vias.
+   * - metal change of release 1.4.1
+     - Against the chip's release 1.4 base, rebuilt from ``rtl/base_1_4``, an
+       XOR of the two GDS files finds no difference on any layer but Metal1
+       to Metal5 and Via1 to Via4, and the saturation bench passes on the
+       change's final netlist.
    * - utilization
-     - Placed cells and macros cover 50% to 54% of the core.
+     - Placed cells and macros cover 51.5% to 52.5% of the core.
    * - die and pads
      - The die is 1.40 times as tall as wide within 0.01. The ring holds 68
        pad cells with the counts and slots of the pad ring section, four
