@@ -270,3 +270,30 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 0
      - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 61.152 mW
      - 0.814
+   * - ``release_1_4`` four-band chip (clean build, ``make signoff`` with the record, then the release bars)
+     - 3958e3d, release bars at 3a5227d
+     - sign-off, own checks, release
+     - sign-off +0.942
+     - 0.000
+     - sign-off +0.098
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 50.320 mW
+     - 0.793
+   * - ``release_1_4`` derivative (clean build, ``make signoff DESIGN=lacewing5`` with the record, then the release bars)
+     - 4fb4106, release bars at 0639b34
+     - sign-off, own checks (views check failed), release
+     - sign-off +0.577
+     - 0.000
+     - sign-off +0.098
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 53.792 mW
+     - 0.857
+   * - ``release_1_4`` speed grade (clean build, ``make signoff DESIGN=lacewing_125`` with the record, then the release bars)
+     - 6088d1c, release bars at 3a5227d
+     - sign-off, own checks, release
+     - sign-off +0.186
+     - 0.000
+     - sign-off +0.102
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 62.471 mW
+     - 0.829
