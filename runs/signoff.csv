@@ -8,17 +8,17 @@ lacewing,bench_workload_busy_to_ns,2.29208e+06
 lacewing,cell_area_um2,793330
 lacewing,core_area_um2,3.58163e+06
 lacewing,die_area_um2,7.93016e+06
-lacewing,excepted_endpoints,8675
+lacewing,excepted_endpoints,8683
 lacewing,exceptions,19
 lacewing,hold_slack_ns,0.098249
 lacewing,latency_run_to_run_cycles,0
 lacewing,max_delays_ns,10
 lacewing,period_ns,10
-lacewing,power_mw,50.3197
-lacewing,setup_slack_ns,0.942485
-lacewing,synth_cells,38931
-lacewing,timed_endpoints,35558
-lacewing,wire_length_um,3.11745e+06
+lacewing,power_mw,50.3242
+lacewing,setup_slack_ns,0.937466
+lacewing,synth_cells,38843
+lacewing,timed_endpoints,35574
+lacewing,wire_length_um,3.13247e+06
 lacewing5,bench_band_service_cycles,14340
 lacewing5,bench_latency_cycles,24
 lacewing5,bench_latency_spread_cycles,0
