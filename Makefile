@@ -106,6 +106,20 @@ eco-patch-cases:
 	! $(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/base.def --new-netlist $(ECO_PATCH_CASES)/new.v \
 		--check $(ECO_PATCH_CASES)/broken.json > $(ECO_PATCH_CASES)/broken.log
 	grep 'differs: r_first' $(ECO_PATCH_CASES)/broken.log
+	awk '/^NETS/ {f = 1; next} /^END NETS/ {f = 0} f && $$1 == "-" {print $$2, "5.000 10.00 sg13g2_and2_1"}' \
+		$(ECO_PATCH_CASES)/base.def > $(ECO_PATCH_CASES)/slack_loose.txt
+	sed 's/ 5.000 / 0.050 /' $(ECO_PATCH_CASES)/slack_loose.txt > $(ECO_PATCH_CASES)/slack_tight.txt
+	head -n 1 $(ECO_PATCH_CASES)/slack_loose.txt > $(ECO_PATCH_CASES)/slack_short.txt
+	$(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/base.def --new-netlist $(ECO_PATCH_CASES)/new.v \
+		--slack $(ECO_PATCH_CASES)/slack_loose.txt --report $(ECO_PATCH_CASES)/loose.txt > $(ECO_PATCH_CASES)/loose.log
+	grep -A 2 'CUTS REFUSED' $(ECO_PATCH_CASES)/loose.txt | grep -x '  none'
+	$(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/base.def --new-netlist $(ECO_PATCH_CASES)/new.v \
+		--slack $(ECO_PATCH_CASES)/slack_tight.txt --report $(ECO_PATCH_CASES)/tight.txt > $(ECO_PATCH_CASES)/tight.log
+	grep 'round 1: timing: n_and has 0.050 ns of slack' $(ECO_PATCH_CASES)/tight.txt
+	grep 'check of the patched base: 10 of 10 points equal' $(ECO_PATCH_CASES)/tight.log
+	! $(ECO_PATCH) --base-def $(ECO_PATCH_CASES)/base.def --new-netlist $(ECO_PATCH_CASES)/new.v \
+		--slack $(ECO_PATCH_CASES)/slack_short.txt > $(ECO_PATCH_CASES)/short.log
+	grep 'slack file lists no driver of' $(ECO_PATCH_CASES)/short.log
 	@echo "ECO patch cases: the good case passed and every bad case was refused"
 
 # The patch derived from the current RTL's netlist and mapped on the placed

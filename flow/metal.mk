@@ -26,11 +26,24 @@ metal-patch: $(METAL_PATCH)
 
 $(LACEWING_BUILD)/patch.md5: FORCE | $(LACEWING_BUILD)/synth.v
 	@mkdir -p $(LACEWING_BUILD)
-	@$(call stamp,$(LACEWING_BUILD)/synth.v $(BASE_BUILD)/6_final.def scripts/eco_patch.py flow/metal.mk)
+	@$(call stamp,$(LACEWING_BUILD)/synth.v $(BASE_BUILD)/6_final.def $(BASE_BUILD)/6_final.odb scripts/eco_patch.py \
+		flow/metal.mk flow/net_slack.tcl flow/extract.tcl flow/cut_resistance.tcl constraints/func.sdc)
 
+# The base's setup slack per net, from its routed wires at the slow corner,
+# bounds the load that the patch may add to each base net that it reads.
 $(METAL_PATCH): $(LACEWING_BUILD)/patch.md5
+	mkdir -p $(LACEWING_BUILD)/base_timing
+	EXTRACT_DB=$(BASE_BUILD)/6_final.odb EXTRACT_SPEF=$(LACEWING_BUILD)/base_timing/base.spef \
+		$(ROUTER) -exit -no_init -threads 4 flow/extract.tcl \
+		> $(LACEWING_BUILD)/base_timing/extract.log 2>&1 || (tail -20 $(LACEWING_BUILD)/base_timing/extract.log; exit 1)
+	SLACK_DB=$(BASE_BUILD)/6_final.odb SLACK_SPEF=$(LACEWING_BUILD)/base_timing/base.spef \
+		SLACK_OUT=$(LACEWING_BUILD)/base_timing/slack.txt \
+		$(ROUTER) -exit -no_init -threads 4 flow/net_slack.tcl \
+		> $(LACEWING_BUILD)/base_timing/slack.log 2>&1 || (tail -20 $(LACEWING_BUILD)/base_timing/slack.log; exit 1)
+	grep -E 'FLW-0591|^worst slack' $(LACEWING_BUILD)/base_timing/slack.log
 	python3 scripts/eco_patch.py --base-def $(BASE_BUILD)/6_final.def --new-netlist $(LACEWING_BUILD)/synth.v \
 		--lef $(PLATFORM_LEF) --reach $(METAL_REACH) --work $(LACEWING_BUILD)/patch --json $@.new \
+		--slack $(LACEWING_BUILD)/base_timing/slack.txt \
 		--report $(LACEWING_BUILD)/patch_report.txt \
 		> $(LACEWING_BUILD)/patch.log 2>&1 || (tail -20 $(LACEWING_BUILD)/patch.log; exit 1)
 	mv $@.new $@

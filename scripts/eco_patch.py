@@ -170,6 +170,73 @@ def read_liberty(path):
     return cells
 
 
+# DRIVE
+# For the timing of a tap on a base net: each cell's output slope (delay per
+# load, the steepest of its arcs' rise and fall tables at their middle input
+# slew, in ps per fF) and each input pin's capacitance in fF. The Liberty
+# tables give delay in ns against load in pF.
+def read_drive(path):
+    text = open(path).read()
+    drive = {}
+    table = re.compile(r"cell_(?:rise|fall)\s*\(\s*\w+\s*\)\s*\{\s*index_1\s*\(\s*\"([^\"]*)\"\s*\)\s*;"
+                       r"\s*index_2\s*\(\s*\"([^\"]*)\"\s*\)\s*;\s*values\s*\(([^;]*)\)\s*;")
+    for cell_match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text, flags=re.M):
+        body = block_text(text, cell_match.end() - 1)
+        slopes = []
+        caps = {}
+        for pin_match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+            pin_body = block_text(body, pin_match.end() - 1)
+            direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
+            if direction and direction.group(1) == "input":
+                cap = re.search(r"^\s*capacitance\s*:\s*([0-9.eE+-]+)", pin_body, flags=re.M)
+                if cap:
+                    caps[pin_match.group(1)] = float(cap.group(1)) * 1000.0
+            elif direction and direction.group(1) == "output":
+                for match in table.finditer(pin_body):
+                    loads = [float(v) for v in match.group(2).split(",")]
+                    rows = [[float(v) for v in row.split(",")]
+                            for row in re.findall(r"\"([^\"]*)\"", match.group(3))]
+                    if len(loads) < 5 or len(rows) < 3:
+                        continue
+                    row = rows[len(rows) // 2]
+                    slopes.append((row[4] - row[1]) / (loads[4] - loads[1]))
+        if slopes or caps:
+            drive[cell_match.group(1)] = {"slope": max(slopes) if slopes else None, "caps": caps}
+    return drive
+
+
+def block_text(text, start):
+    # The text between the brace at start and its partner
+    depth = 0
+    for position in range(start, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start + 1:position]
+    raise EcoError("unbalanced braces in the Liberty file")
+
+
+def read_slack(path):
+    # Net, worst setup slack (ns), load (fF), driver cell: the base's timing
+    slack = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 4:
+                raise EcoError(f"{path}:{number}: expected net, slack, load and cell, found {line.strip()!r}")
+            try:
+                value = float(words[1])
+                load = float(words[2])
+            except ValueError:
+                raise EcoError(f"{path}:{number}: unreadable slack or load in {line.strip()!r}")
+            slack[unescape(words[0])] = (value, load, words[3])
+    if not slack:
+        raise EcoError(f"{path} lists no nets")
+    return slack
+
+
 def read_lef_sizes(patterns):
     sizes = {}
     for pattern in patterns:
@@ -1299,6 +1366,8 @@ class PatchNet:
         self.loads = []
         self.sinks = []
         self.warning = None
+        self.refusal = None
+        self.timing = None
 
 
 class Item:
@@ -1334,6 +1403,11 @@ class Plan:
                     and not cell.flop.get("preset")):
                 self.flop_kind = kind
         self.logic_kinds = [kind for kind in self.kinds if not cells[f"sg13g2_{kind}"].flop]
+        self.base_used = {spare.inst: spare.used for spare in self.spares}
+        self.slack = read_slack(args.slack) if args.slack else None
+        self.drive = read_drive(args.liberty) if args.slack else None
+        self.excluded = {}
+        self.kept_over = {}
 
     def loads(self, net):
         return len(self.base_nets[net]) - (1 if net in self.base_model.driver else 0)
@@ -1406,6 +1480,9 @@ class Plan:
     # rebuilt the decode around it.
     def rectify(self):
         sweep = self.sweep
+        if not hasattr(self, "targets"):
+            self.targets = list(self.outputs)
+        self.outputs = list(self.targets)
         cut_nodes = set(self.cut_index) | set(self.fixed_cuts) | {0}
         cut_nodes |= {self.sweep.graph.inputs[("reg", name)] for name in self.flops}
         budget = self.settings.point_budget
@@ -1578,6 +1655,11 @@ class Plan:
     def build(self, weights):
         sweep = self.sweep
         self.nets = {}
+        # A spare taken by an earlier mapping is free again.
+        for spare in self.spares:
+            spare.used = self.base_used[spare.inst]
+        for item in self.flops.values():
+            item.spare = None
         self.items = list(self.flops.values())
         cut_nodes = set(self.cut_index) | set(self.fixed_cuts) | {0}
         q_nets = {}
@@ -1850,24 +1932,72 @@ class Plan:
         return anchor
 
     def choose_cut_nets(self):
+        # The copy of a cut that its new loads lengthen least, among those
+        # that stay within the fanout limit and, with the base's slack, within
+        # the timing budget. A cut that no copy serves is refused.
         limit = self.args.max_fanout
-        for net in self.cut_nets.values():
+        for node, net in self.cut_nets.items():
             if net.fixed or not net.candidates:
                 continue
             readers = [item.spare.place for item, pin in net.loads if item.spare is not None]
             readers += [self.base.place[inst] for inst, pin in net.sinks if inst in self.base.place]
+            pins = [self.pin_cap(item.spare.master, pin) for item, pin in net.loads if item.spare is not None]
+            pins += [self.pin_cap(self.base.insts[inst][0], pin) for inst, pin in net.sinks]
             added = len(net.loads) + len(net.sinks)
-            fitting = [name for name in net.candidates if self.loads(name) + added <= limit]
-            net.warning = None
-            if not fitting:
-                fitting = [min(net.candidates, key=self.loads)]
-                net.warning = f"{fitting[0]} reaches {self.loads(fitting[0]) + added} loads"
+
+            def length(name):
+                points = self.net_points(name)
+                return half_perimeter(points + readers) - half_perimeter(points)
 
             def cost(name):
-                points = self.net_points(name)
-                return half_perimeter(points + readers) - half_perimeter(points), self.loads(name)
+                return length(name), self.loads(name)
 
-            net.name = min(fitting, key=cost)
+            net.warning = net.refusal = net.timing = None
+            fitting = [name for name in net.candidates if self.loads(name) + added <= limit]
+            if not fitting:
+                worst = min(net.candidates, key=self.loads)
+                net.warning = f"{worst} reaches {self.loads(worst) + added} loads"
+                net.refusal = f"fanout: every copy passes {limit} loads, {net.warning}"
+                net.name = worst
+                continue
+            timed = {name: self.tap_timing(name, length(name), pins) for name in fitting}
+            within = [name for name in fitting if timed[name] is None or timed[name][3]]
+            if not within:
+                name = min(fitting, key=cost)
+                net.name = name
+                net.timing = timed[name]
+                slack, delay, budget, _ = timed[name]
+                net.refusal = (f"timing: {name} has {slack:.3f} ns of slack; its new loads add an estimated "
+                               f"{delay:.3f} ns, over the budget of {budget:.3f} ns")
+                continue
+            net.name = min(within, key=cost)
+            net.timing = timed[net.name]
+
+    def pin_cap(self, master, pin):
+        if self.drive is None:
+            return 0.0
+        return self.drive.get(master, {}).get("caps", {}).get(pin, 0.0)
+
+    def tap_timing(self, name, length, pins):
+        # Slack, estimated added delay, budget and whether it fits; None
+        # without the base's timing or for a net that no path times.
+        if self.slack is None:
+            return None
+        entry = self.slack.get(name)
+        if entry is None:
+            raise EcoError(f"the base's slack file lists no driver of {name}")
+        slack, _, cell = entry
+        if slack == float("inf"):
+            return None
+        slope = (self.drive.get(cell) or {}).get("slope")
+        if slope is None:
+            # A pad, a macro or a cell without tables is taken at the
+            # steepest slope of the library.
+            slope = max(d["slope"] for d in self.drive.values() if d["slope"] is not None)
+        load = self.args.wire_cap * max(length, 0.0) + sum(pins)
+        delay = self.args.slew_factor * slope * load / 1000.0
+        budget = (slack - self.args.slack_margin) / self.args.path_share
+        return slack, delay, budget, delay <= budget
 
     # CLOCKS
     def choose_clocks(self):
@@ -2151,30 +2281,43 @@ def run_flow(args, settings, log):
         if node is not None:
             plan.fixed_cuts[node] = net
     plan.collect_targets(result)
-    plan.rectify()
-    for sink, full, size in plan.rectified:
-        log(f"  {sink[1]}/{sink[2]}: kept its old net under a condition, {size} nodes instead of {full}")
-    # A type that runs out within reach is made dearer for the mapper, a few
-    # times at most, before the patch is refused.
-    weights = {}
-    for attempt in range(args.map_rounds):
-        plan.build(weights)
-        exhausted = plan.place()
-        if not exhausted:
+    # A cut that no copy can serve, for the fanout limit or the timing budget,
+    # leaves the cut set, and the patch is derived again from the nets before it.
+    for timing_round in range(args.cut_rounds):
+        plan.rectify()
+        for sink, full, size in plan.rectified:
+            log(f"  {sink[1]}/{sink[2]}: kept its old net under a condition, {size} nodes instead of {full}")
+        # A type that runs out within reach is made dearer for the mapper, a few
+        # times at most, before the patch is refused.
+        weights = {}
+        for attempt in range(args.map_rounds):
+            plan.build(weights)
+            exhausted = plan.place()
+            if not exhausted:
+                break
+            shortage = ", ".join(f"{count} {kind}" for kind, count in sorted(exhausted.items()))
+            if plan.flop_kind in exhausted or attempt == args.map_rounds - 1:
+                raise EcoError(f"no free spare within {args.reach:.0f} um for {shortage}")
+            log(f"no free spare within {args.reach:.0f} um for {shortage}; mapping again")
+            for kind in exhausted:
+                weights[kind] = weights.get(kind, 1.0) * 3.0
+        plan.choose_clocks()
+        plan.choose_cut_nets()
+        refused = {node: net.refusal for node, net in plan.cut_nets.items() if net.refusal}
+        # A register output or an input has no logic before it, so its cut stays,
+        # and a refusal there is reported for the timing sign-off to judge.
+        for node in [node for node in refused if node not in plan.sweep.fanin]:
+            plan.kept_over[node] = refused.pop(node)
+        log(f"cut round {timing_round + 1}: {plan.gate_count} AND nodes, {len(plan.items)} spares, "
+            f"{len(refused)} cuts refused")
+        if not refused:
             break
-        shortage = ", ".join(f"{count} {kind}" for kind, count in sorted(exhausted.items()))
-        if plan.flop_kind in exhausted or attempt == args.map_rounds - 1:
-            raise EcoError(f"no free spare within {args.reach:.0f} um for {shortage}")
-        log(f"no free spare within {args.reach:.0f} um for {shortage}; mapping again")
-        for kind in exhausted:
-            weights[kind] = weights.get(kind, 1.0) * 3.0
-    plan.choose_clocks()
-    plan.choose_cut_nets()
-    # No spare buffer splits a net yet, so a net that every equivalent copy
-    # would take over the fanout limit stops the patch.
-    over = [net.warning for net in plan.cut_nets.values() if net.warning]
-    if over:
-        raise EcoError(f"over the fanout limit of {args.max_fanout}: " + "; ".join(over))
+        if timing_round == args.cut_rounds - 1:
+            raise EcoError(f"cuts still refused after {args.cut_rounds} rounds: " + "; ".join(refused.values()))
+        for node, reason in refused.items():
+            log(f"  refused: {reason}")
+            plan.excluded[node] = (timing_round + 1, reason)
+            del plan.cut_index[node]
     patch = write_patch(plan, revision_entries, revision_nets)
     times["patch"] = time.time() - stage
 
@@ -2328,8 +2471,27 @@ def write_report(path, args, plan, result, revision_entries, patch, check, failu
         added = half_perimeter(before + readers) - half_perimeter(before)
         count = len(net.loads) + len(net.sinks)
         note = f"  ({net.warning})" if net.warning else ""
+        if net.timing:
+            slack, delay, budget, _ = net.timing
+            note += f", slack {slack:.3f} ns, estimated {delay:+.3f} ns (budget {budget:.3f})"
+        elif plan.slack is not None:
+            note += ", untimed"
         lines.append(f"  {net.name}: loads {plan.loads(net.name)} to {plan.loads(net.name) + count}, "
                      f"length {added:+.1f} um{note}")
+    lines.append("")
+    lines.append("CUTS REFUSED")
+    if plan.slack is None:
+        lines.append("  no base slack given: cuts chosen by fanout and length alone")
+    else:
+        lines.append(f"  budget: (slack - {args.slack_margin} ns) / {args.path_share}; estimate: "
+                     f"{args.slew_factor} x driver slope x ({args.wire_cap} fF/um x added length + pins)")
+    for node, (round_number, reason) in sorted(plan.excluded.items(), key=lambda x: x[1]):
+        lines.append(f"  round {round_number}: {reason}")
+    if not plan.excluded:
+        lines.append("  none")
+    for node, reason in sorted(plan.kept_over.items()):
+        if plan.cut_nets.get(node) is not None and plan.cut_nets[node].refusal:
+            lines.append(f"  kept, no logic before it: {reason}")
     lines.append("")
 
     if plan.warnings:
@@ -2364,6 +2526,17 @@ def main():
     parser.add_argument("--revision-prefix", default="u_core.u_host.u_regs.u_revision.")
     parser.add_argument("--reach", type=float, default=400.0, help="farthest spare from its anchor, um")
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--slack", help="the base's net slack file: net, setup slack (ns), load (fF), driver cell")
+    parser.add_argument("--slack-margin", type=float, default=0.2,
+                        help="setup slack, ns, that a tapped path keeps by the estimate")
+    parser.add_argument("--wire-cap", type=float, default=0.3,
+                        help="capacitance per um of added half-perimeter at the slow corner, fF")
+    parser.add_argument("--slew-factor", type=float, default=1.5,
+                        help="added delay over the driver's own, for the slower edge at its loads")
+    parser.add_argument("--path-share", type=float, default=2.0,
+                        help="tapped nets that one path may cross, each taking this share of its slack")
+    parser.add_argument("--cut-rounds", type=int, default=8,
+                        help="derivations tried while cuts are refused")
     parser.add_argument("--map-rounds", type=int, default=6, help="mappings tried against the free spares")
     parser.add_argument("--net-prefix", default="eco_")
     parser.add_argument("--seed", type=int, default=1)
