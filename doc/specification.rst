@@ -1462,7 +1462,28 @@ Deriving the patch
 4. For each changed point the script looks for a condition under which the
    base's net on the pin still holds, proves it, and builds logic only for
    the rest. The new logic is cut at nets proved equal or complementary to a
-   base net with fewer than eight loads.
+   base net that the patch may load:
+
+   - the net keeps at most eight loads, the library's fanout limit, with the
+     new ones;
+   - the net's added delay stays within its budget. ``flow/net_slack.tcl``
+     writes, for every driven net of the routed base, the worst func-mode
+     setup slack through its driver at the slow corner on the base's own
+     extracted wires (the flow's timing view), its load and its driver cell.
+     The script estimates the added delay as 1.5 times the driver's Liberty
+     output slope (ps per fF, the largest over its arcs) times the added
+     load (0.3 fF per um of added half-perimeter wire to the new loads, plus
+     their pin capacitances), and allows a net (slack - 0.2 ns) / 2, since a
+     path may cross two tapped nets. The factor 1.5 comes from the
+     derivative's first trial, whose two tapped base nets lost 2.05 ns of
+     setup against 1.44 times this estimate without the factor.
+
+   A refused net is removed from the cut candidates and the cut is derived
+   again from the logic before it, for up to eight rounds. A refused net
+   with no logic before it (a register, port or SRAM output) is kept and
+   listed, since no other cut exists; the report lists every refusal and
+   every tapped net with its slack, estimate and budget, and sign-off's
+   ``slack`` and ``electrical`` items remain the check.
 5. The patch logic is mapped onto the spare cell types alone (ABC against a
    copy of the kit's Liberty that holds only those types), new registers onto
    spare flops, which keep their clock leaf where it carries the register's

@@ -271,15 +271,57 @@ Four-band chip, release 1.4 plain run against the change's run:
        instance count unchanged; not looked into)
 
 
+Slack-bounded patch (commit ``8959170``)
+----------------------------------------
+
+The patch script now reads the base's per-net setup slack
+(``flow/net_slack.tcl``, func mode, slow corner, the base's own extraction)
+and refuses a tapped net whose estimated added delay passes its budget or
+whose loads pass eight (specification, section Metal-only changes). Run in
+the work tree on a new machine: ``make base`` and ``make metal METAL=1`` for
+the derivative and the speed grade, ``make timing-final`` on each base and
+change, then ``signoff run signoff/DESIGN.toml --only logic,timing`` with
+its own ``--out``. No clean clone, whole sign-off, own check or release
+run was made on these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lacewing5``
+     - ``lacewing_125``
+   * - patch: AND nodes, spares, cut rounds
+     - 73, 39, 3
+     - 90, 49, 4
+   * - cuts refused
+     - 2 by timing (``u_regs._0079_``, ``u_regs._0074_``)
+     - 1 by fanout (``u_host._125_``), 4 by timing
+   * - check of the patched base
+     - 23,618 of 23,627 points equal, 9 in scan mode only
+     - PASS
+   * - longest touched net (router)
+     - 1,289.4 um
+     - 1,653.7 um
+   * - flow view, func slow setup, base and change
+     - +0.381, +0.381 ns
+     - +0.110, +0.110 ns
+   * - flow view, func fast hold, base and change
+     - +0.099, +0.083 ns
+     - +0.105, +0.104 ns
+   * - partial sign-off (logic, timing)
+     - PARTIAL, 14 passed; setup +0.577 ns, hold +0.079 ns
+     - PARTIAL, 14 passed; setup +0.186 ns, hold +0.101 ns
+
+The speed grade's ``electrical`` check passed, so the fanout failure of the
+earlier run is gone, and the derivative's setup equals its base's
+(+0.577 ns at release 1.4).
+
 What stays open
 ---------------
 
-- The speed grade's change fails sign-off's fanout check (nine loads on
-  ``u_core.u_host._125_``); the patch script lacks a spare-buffer split and
-  now stops on such a net.
-- The derivative's change fails func setup at the slow corner by 0.278 ns
-  in its partial sign-off; the script does not weigh timing when it picks
-  spares and cut nets, and no spare buffer strengthens a loaded base net.
+- The derivative's and the speed grade's changes pass the partial
+  sign-off (logic, timing) at ``8959170`` but have had no whole sign-off,
+  own checks or XOR in a clean clone.
 - The four-band chip's change has its plain sign-off and record, but no ``--release`` run.
 - No ``--release`` run of 1.4.1 for any chip.
 - The four new flops of each change are on no scan chain.
