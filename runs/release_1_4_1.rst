@@ -298,7 +298,7 @@ run was made on these changes.
      - 1 by fanout (``u_host._125_``), 4 by timing
    * - check of the patched base
      - 23,618 of 23,627 points equal, 9 in scan mode only
-     - PASS
+     - 21,737 of 21,746 points equal, 9 in scan mode only
    * - longest touched net (router)
      - 1,289.4 um
      - 1,653.7 um
