@@ -142,7 +142,8 @@ endef
 # DEF: each mode's constraints on the netlist view, the abstract's pins, both
 # netlists' instances and ports, each timing model's supply voltages against the
 # kit's libraries of its corner, the parasitics, and each corner's timing model
-# placed in its board with the func port constraints.
+# placed in its board with the func port constraints, against each port's worst
+# slack from the netlist view timed flat, which must repeat sign-off's port paths.
 VIEWS_SIGNOFF ?= build/signoff/$(DESIGN)
 VIEWS_CHECK := $(FINISH_BUILD)/views_check
 
@@ -156,6 +157,15 @@ check-views:
 		CHECK_OUT=$(VIEWS_CHECK)/ports_$${corner%:*}.tsv \
 			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views.tcl \
 			> $(VIEWS_CHECK)/ports_$${corner%:*}.log 2>&1 || { tail -20 $(VIEWS_CHECK)/ports_$${corner%:*}.log; exit 1; }; \
+	done
+	for corner in slow:max:slow_1p08V_125C typ:nom:typ_1p20V_25C fast:min:fast_1p32V_m40C; do \
+		set -- $${corner//:/ }; \
+		CHECK_CORNER=$$1 CHECK_NETLIST=$(VIEWS_BUILD)/$(TOP).v CHECK_NAME=$(TOP) CHECK_SPEF=$(VIEWS_BUILD)/$(TOP)_$$2.spef \
+		CHECK_SDC=$(VIEWS_BUILD)/$(TOP)_func.sdc CHECK_SIGNOFF_TSV=$(VIEWS_SIGNOFF)/timing/func/$$3/sta.tsv \
+		CHECK_OUT=$(VIEWS_CHECK)/flat_$$1.tsv \
+			sta -no_splash -no_init -exit -threads $(FINISH_THREADS) flow/finish/check_views_flat.tcl \
+			> $(VIEWS_CHECK)/flat_$$1.log 2>&1 || { tail -20 $(VIEWS_CHECK)/flat_$$1.log; exit 1; }; \
+		! grep -E '^(Error|Warning)' $(VIEWS_CHECK)/flat_$$1.log || exit 1; \
 	done
 	for mode in func shift; do \
 		log=$(VIEWS_CHECK)/sdc_$$mode.log; \

@@ -23,6 +23,7 @@ BOUNDED_SCAN_INPUT = ("adc_data[8]", "SCD")
 
 PIN_TOLERANCE_UM = 0.001
 SLACK_TOLERANCE_NS = 0.1
+REFERENCE_TOLERANCE_NS = 0.005
 CAP_TOLERANCE = 0.01
 VOLTAGE_TOLERANCE = 0.005
 
@@ -320,23 +321,6 @@ def check_supplies(failures, corner, model_path, pdk_root):
 
 
 # PORT TIMING
-def read_signoff_slacks(path):
-    slacks = {}
-    for line in open(path):
-        fields = line.rstrip("\n").split("\t")
-        if fields[0] != "slack":
-            continue
-        delay, role, value, endpoint, startpoint = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
-        if (startpoint, endpoint.rsplit("/", 1)[-1]) == BOUNDED_SCAN_INPUT:
-            continue
-        port = endpoint if "/" not in endpoint else startpoint
-        if "/" in port:
-            continue
-        key = (port, delay)
-        slacks[key] = min(value, slacks.get(key, value))
-    return slacks
-
-
 def read_context_slacks(path):
     slacks = {}
     for line in open(path):
@@ -346,9 +330,51 @@ def read_context_slacks(path):
     return slacks
 
 
-def check_timing(failures, corner, context_path, signoff_path, def_pins):
+def read_flat(path):
+    """The flat reference: each port's worst slack, and its repeat of sign-off's port paths."""
+    ports, paths = {}, []
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "port":
+            key = (fields[1], fields[2])
+            ports[key] = min(float(fields[3]), ports.get(key, float(fields[3])))
+        elif fields[0] == "path":
+            paths.append(fields[1:])
+        else:
+            raise ValueError(f"{path}: unread line {line!r}")
+    return ports, paths
+
+
+def check_reference(failures, corner, flat_paths):
+    """The flat timing must repeat every port path that sign-off lists."""
+    compared, left_out, faults = 0, [], []
+    for delay, check, startpoint, endpoint, value, flat in flat_paths:
+        port = endpoint if "/" not in endpoint else startpoint
+        if port in UNCOMPARED_PORTS or (startpoint, endpoint.rsplit("/", 1)[-1]) == BOUNDED_SCAN_INPUT:
+            left_out.append(f"{startpoint} to {endpoint}")
+            continue
+        if flat in ("none", "missing"):
+            faults.append(f"{startpoint} to {endpoint} {delay}: sign-off {float(value):.3f}, flat {flat}")
+            continue
+        compared += 1
+        if abs(float(flat) - float(value)) > REFERENCE_TOLERANCE_NS:
+            faults.append(f"{startpoint} to {endpoint} {delay}: sign-off {float(value):.6f}, flat {float(flat):.6f}")
+    failures.check(not faults and compared > 0,
+                   f"{corner} flat reference: {compared} port paths of sign-off's func {CORNERS[corner]} repeated"
+                   f" within {REFERENCE_TOLERANCE_NS * 1000:.0f} ps ({len(faults)} not, {len(left_out)} of bounded"
+                   f" or uncompared ports left out) {faults[:4]}")
+
+
+def check_timing(failures, corner, context_path, flat_path, def_pins):
     context = read_context_slacks(context_path)
-    signoff = read_signoff_slacks(signoff_path)
+    reference, flat_paths = read_flat(flat_path)
+    check_reference(failures, corner, flat_paths)
+    # A port's worst path can end at a register whose own worst path starts
+    # elsewhere, so that sign-off's facts, one path per endpoint, do not list it.
+    listed = {}
+    for delay, _, startpoint, endpoint, value, _ in flat_paths:
+        port = endpoint if "/" not in endpoint else startpoint
+        listed[(port, delay)] = min(float(value), listed.get((port, delay), float(value)))
     signal_ports = sorted(name for name, pin in def_pins.items() if pin["use"] == "SIGNAL")
     compared = 0
     faults = []
@@ -358,25 +384,28 @@ def check_timing(failures, corner, context_path, signoff_path, def_pins):
             continue
         for delay in ("max", "min"):
             key = (port, delay)
-            if key not in signoff or key not in context:
-                faults.append(f"{port} {delay}: sign-off {signoff.get(key)} model {context.get(key)}")
+            if key not in reference or key not in context:
+                faults.append(f"{port} {delay}: flat {reference.get(key)} model {context.get(key)}")
                 continue
             compared += 1
-            difference = context[key] - signoff[key]
+            difference = context[key] - reference[key]
             if abs(difference) > abs(worst[0]):
                 worst = (difference, f"{port} {delay}")
             if abs(difference) > SLACK_TOLERANCE_NS:
-                faults.append(f"{port} {delay}: sign-off {signoff[key]:.3f} model {context[key]:.3f}")
+                faults.append(f"{port} {delay}: flat {reference[key]:.3f} model {context[key]:.3f}")
+            if key in listed and reference[key] < listed[key] - REFERENCE_TOLERANCE_NS:
+                print(f"     {port} {delay}: worst flat path {reference[key]:.3f} ns, below sign-off's listed"
+                      f" {listed[key]:.3f} ns (its endpoint's worst path starts elsewhere)")
     failures.check(not faults and compared > 0,
-                   f"{corner} Liberty: {compared} port slacks in their board against sign-off's func"
+                   f"{corner} Liberty: {compared} port slacks in their board against the flat reference at"
                    f" {CORNERS[corner]} within {SLACK_TOLERANCE_NS} ns (worst difference {worst[0]:+.3f} ns"
                    f" on {worst[1]}, {len(faults)} outside) {faults[:4]}")
     for delay in ("max", "min"):
-        values = [(context[(port, delay)] - signoff[(port, delay)], port) for port in signal_ports
-                  if (port, delay) in context and (port, delay) in signoff and port not in UNCOMPARED_PORTS]
+        values = [(context[(port, delay)] - reference[(port, delay)], port) for port in signal_ports
+                  if (port, delay) in context and (port, delay) in reference and port not in UNCOMPARED_PORTS]
         if values:
             low, high = min(values), max(values)
-            print(f"     {delay} slack difference, model less sign-off: {low[0]:+.3f} ns ({low[1]})"
+            print(f"     {delay} slack difference, model less flat: {low[0]:+.3f} ns ({low[1]})"
                   f" to {high[0]:+.3f} ns ({high[1]})")
 
 
@@ -444,9 +473,9 @@ def main():
     failures.check(same, f"sign-off run {signoff} read the same DEF")
     for corner, rc in (("slow", "max"), ("typ", "nom"), ("fast", "min")):
         check_parasitics(failures, views / f"{args.name}_{rc}.spef", signoff / "parasitics" / f"{CORNERS[corner]}.spef")
-    for corner, name in CORNERS.items():
+    for corner in CORNERS:
         check_timing(failures, corner, Path(args.context_dir) / f"ports_{corner}.tsv",
-                     signoff / "timing" / "func" / name / "sta.tsv", def_data[1])
+                     Path(args.context_dir) / f"flat_{corner}.tsv", def_data[1])
 
     print(f"{failures.count} checks failed")
     return 1 if failures.count else 0
