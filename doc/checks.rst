@@ -403,7 +403,10 @@ Hand-off views
 
 ``make check-views`` holds the hand-off views to the final DEF, to a sign-off
 run on the same DEF and to the kit, by the rules in the integration notes,
-section Hand-off views. Its supply check also runs alone, on timing models
+section Hand-off views. Each corner's timing model is held to the netlist view
+timed flat (``flow/finish/check_views_flat.tcl``), which must first repeat
+every port path of sign-off's timing facts within 5 ps; the integration notes,
+section Checks of the views, give the reason and the bad cases. Its supply check also runs alone, on timing models
 given as ``--model CORNER=FILE``. VDD is read from the ``nom_voltage`` of the
 kit's core cell library of the corner, and VSS, IOVDD and IOVSS from the
 ``voltage_map`` of the kit's pad library of the corner, both under

@@ -353,8 +353,17 @@ sign-off run in ``build/signoff/lacewing``). It fails when the sign-off run
 read another DEF. The timing models are checked in a board: a top level that
 holds the model, with the func port constraints, the constraints' drivers and
 loads, and the 5% derate above, is timed with OpenSTA, and the worst setup and
-hold slack of every clocked port is compared with sign-off's slack at the same
-corner. Each model's ``voltage_map`` must give VDD the nominal voltage of the
+hold slack of every clocked port is compared with the same port's worst slack
+in the netlist view timed flat at that corner (the kit's libraries, the view's
+parasitics and func constraints). That flat reference must first repeat, within
+5 ps, every port path that sign-off's timing facts list at the corner. Since
+release 1.4.1 (commit ``a1670b9``) the reference is the flat timing rather
+than sign-off's facts alone: those list one path per endpoint, so a port whose
+worst path ends at a register whose own worst path starts elsewhere was held to
+a better path than its worst. That made the derivative's slow model fail at
+release 1.4 on ``spi_mosi`` hold (19.243 ns in the model against sign-off's
+listed 19.436 ns into ``u_spi.receive[0]``), while the port's worst path, into
+``u_spi.core_reset_bit``, reads 19.217 ns flat. Each model's ``voltage_map`` must give VDD the nominal voltage of the
 kit's core cell library of its corner, and VSS, IOVDD and IOVSS the values of
 the kit's pad library of that corner, within 5 mV. A missing, unknown,
 repeated or unread entry fails as well.
@@ -398,7 +407,8 @@ Every check passed. Release 1.0.1's views passed the same checks in its own
      - 47,131 nets with 510.204 pF, 455.539 pF and 400.874 pF in all, the
        same as sign-off's, and no net differs
    * - timing models
-     - sign-off's func slack at the same corner
+     - sign-off's func slack at the same corner (at release 1.1; the flat
+       reference since ``a1670b9``)
      - 68 port slacks in setup and hold, each within 0.1 ns
      - worst differences +0.027 ns (slow, ``adc_data[5]`` hold), +0.017 ns
        (typical, ``adc_data[4]`` hold), +0.011 ns (fast, ``adc_data[4]``
@@ -415,7 +425,11 @@ nets outside), a slow model with one setup table raised by 1 ns
 (``adc_data[0]``), a slow model whose IOVDD reads the core voltage (the
 case in Own sign-off checks, section Hand-off views), and a sign-off
 timing run of an earlier routed layout (another DEF, with 50 nets and the
-setup and hold of ``adc_data[5]`` outside). The router's own models failed the timing check before the
+setup and hold of ``adc_data[5]`` outside). The flat reference was seen to
+fail on the derivative's change when timed with the fast corner's parasitics at
+the slow corner (251 of 263 sign-off port paths not repeated, 43 model slacks
+outside), and the model check when the typical model stood for the slow one
+(67 outside). The router's own models failed the timing check before the
 parasitics were changed (57 of 68 slacks outside at the slow corner), and so
 did the present models without the derate (38 outside, all of them outputs).
 
