@@ -398,10 +398,34 @@ that answers it.
      - New nets on size-1 spares run up to 1.2 mm between the band
        decimator and the host registers.
      - moderate
-     - None needed where slack stays: the flags' paths run from register to
-       register in a whole period.
+     - The patch script refuses a cut whose base net lacks the slack or the
+       fanout room for the new loads, but does not time the chain of new
+       gates: on the four-band chip four size-1 spares between groups g02
+       and g07 take 3.2 ns of ``response_data[0]``'s path, which keeps
+       +0.250 ns at the slow corner (open).
      - sign-off ``slack`` and ``electrical`` on the change, ``make
-       clock-groups METAL=1`` (the spare flops in use)
+       clock-groups METAL=1`` (the spare flops in use), the path group
+       table of the 1.4.1 run record
+   * - M9
+     - A new path between two spare flops meets hold by less than the
+       margin that the flow's repair keeps on the base.
+     - minor
+     - None yet: the patch repairs no hold. The derivative's path from
+       ``band_sat_a`` to ``sat_a_flag`` reads +0.079 ns at the fast corner,
+       against sign-off's bar of 0 and the flow's 0.1 ns; a spare
+       ``dlygate4sd3_1`` in each group could pad it (open).
+     - sign-off ``slack`` (hold) on the change
+   * - M10
+     - The views check took each port's reference slack from sign-off's
+       timing facts, which list one path per endpoint, so a port whose worst
+       path ends at a register with a worse path from elsewhere was held to
+       a better path than its worst (the derivative's ``spi_mosi`` hold at
+       release 1.4).
+     - moderate
+     - Each model is held to the netlist view timed flat, which must repeat
+       every port path of sign-off's facts within 5 ps (``a1670b9``).
+     - ``make check-views`` on each change and its bad cases (the
+       integration notes, section Checks of the views)
    * - M8
      - The spares take the derivative over the utilization band on its
        release 1.3 outline.

@@ -24,6 +24,41 @@ workload:
 - the ``adc_clk`` trunk from the pad to the first buffer level at least twice
   the default width, with its RMS current under the same derated limit.
 
+Release 1.4.1 figures
+---------------------
+
+The three chips' changes of release 1.4.1, each from its clean ``make
+signoff`` at ``a837008`` (``runs/release_1_4_1.rst``): power and IR drop
+from sign-off's ``report.json``, the IR drop scaled by 1.25, and the EM
+ratio and trunk figures from the own checks of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lacewing``
+     - ``lacewing5``
+     - ``lacewing_125``
+   * - power of the busy stretch, of it the clock tree
+     - 50.327 mW, 7.843 mW
+     - 53.794 mW, 9.731 mW
+     - 62.474 mW, 8.433 mW
+   * - IR drop at 1.25 times, VDD and VSS (2%)
+     - 0.391%, 0.307%
+     - 0.268%, 0.276%
+     - 0.317%, 0.305%
+   * - worst supply EM ratio at 1.25 times (below 1)
+     - 0.528
+     - 0.375
+     - 0.375
+   * - clock trunk: width ratio, cuts, RMS ratio, spacing ratio
+     - 2.000, 2, 0.231, 2.714
+     - 2.000, 2, 0.236, 1.679
+     - 2.000, 2, 0.260, 1.286
+
+The sections below keep the figures of release 1.1 and its breakdowns; they
+were not made again for the later layouts.
+
 Runs
 ----
 

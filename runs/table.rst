@@ -297,3 +297,30 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 0
      - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 62.471 mW
      - 0.829
+   * - ``release_1_4_1`` four-band chip (clean build of the base and the metal change, ``make signoff`` with the record, then the release bars)
+     - a837008, release bars at ac4a968
+     - sign-off, own checks, metal checks, release
+     - sign-off +0.250
+     - 0.000
+     - sign-off +0.098
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 50.327 mW
+     - 0.793
+   * - ``release_1_4_1`` derivative (as above, ``DESIGN=lacewing5``)
+     - a837008, release bars at ac4a968
+     - sign-off, own checks, metal checks, release
+     - sign-off +0.577
+     - 0.000
+     - sign-off +0.079
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 53.794 mW
+     - 0.857
+   * - ``release_1_4_1`` speed grade (as above, ``DESIGN=lacewing_125``)
+     - a837008, release bars at ac4a968
+     - sign-off, own checks, metal checks, release
+     - sign-off +0.186
+     - 0.000
+     - sign-off +0.101
+     - 0
+     - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 62.474 mW
+     - 0.829
