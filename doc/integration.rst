@@ -131,6 +131,10 @@ keep these rules:
 An event-driven simulation of the chip should start with ``rst_n`` high and
 ``spi_cs_n`` low, drop ``rst_n`` after time 0 and then raise ``spi_cs_n``,
 because the SPI registers are reset only by the falling edge of their reset.
+In a two-state simulation with random start values, registers on gated
+clocks are reset only by a falling edge of ``core_rst_n``, so the testbench
+releases the first pad reset with ``adc_clk`` running, lets the core leave
+reset (three edges) and asserts ``rst_n`` again.
 
 Clocks
 ======

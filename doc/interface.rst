@@ -184,7 +184,11 @@ The board must keep these rules.
 In an event-driven simulation the SPI registers are reset only by the
 falling edge of their reset, because ``spi_sck`` does not run. A testbench
 should start with ``rst_n`` high and ``spi_cs_n`` low, drop ``rst_n`` after
-time 0, and then raise ``spi_cs_n``.
+time 0, and then raise ``spi_cs_n``. In a two-state simulation with random
+start values, registers on gated clocks are reset only by a falling edge of
+``core_rst_n``, so the testbench releases the first pad reset with
+``adc_clk`` running, lets the core leave reset (three edges) and asserts
+``rst_n`` again.
 
 SPI frames
 ==========
@@ -247,8 +251,7 @@ cycles, no read is late.
 
 A memory write lands at most 21 ``adc_clk`` cycles after the last ``spi_sck``
 edge of its frame: two synchronizer stages, the capture of the request, up to
-16 cycles for the host phase and the write itself. A pad reset within that
-time drops the write.
+16 cycles for the host phase and the write itself.
 
 Frame timing
 ------------
@@ -596,11 +599,12 @@ STATUS
      - a read word that was not ready when its first bit was due
 
 REFUSED, BAD_ADDRESS and ACCUM_REFUSED are set by every write and by the
-first word of a read frame. Later words of a read frame are fetched ahead
-and may never be shifted out, so they set no flag, and a refused or unmapped
-one reads as 0. A write to a read-only core register while the core is down
-sets BAD_ADDRESS and not REFUSED. Writing 1 to a W1C bit clears it, and
-a flag set in the same cycle stays set.
+first word of a read frame. Later words of a read frame are fetched ahead and
+may never be shifted out, so they set no flag, and a refused or unmapped one
+reads as 0. A write to a read-only core register while the core is down sets
+BAD_ADDRESS and not REFUSED. A write to accumulator half 0 while the core is
+down sets REFUSED and not ACCUM_REFUSED. Writing 1 to a W1C bit clears it,
+and a flag set in the same cycle stays set.
 
 IRQ_STATUS and IRQ_ENABLE
 -------------------------
@@ -616,7 +620,8 @@ IRQ_STATUS and IRQ_ENABLE
      - a transform of band b ended
    * - 8 + b (11:8, 12:8)
      - AVERAGE_DONE[b]
-     - the frame count of band b reached its non-zero target
+     - the transform that made the frame count of band b equal to its
+       non-zero target. AVERAGE_DONE pulses only with that transform.
    * - 16 + b (19:16, 20:16)
      - START_REFUSED[b]
      - a START of band b came while one waited
@@ -632,10 +637,10 @@ layout. ``irq`` is high while any bit is set in both. The event pulse is high
 for one ``adc_clk`` cycle, the status bit sets on the edge that ends it, and
 ``irq`` rises on the next edge. So ``irq`` rises two cycles after the edge
 that launches the event, plus the pad. After a write that clears the last
-enabled bit, or disables it, ``irq`` falls one cycle later. SATURATED[b] comes
-with TRANSFORM_DONE[b] of the same transform, and AVERAGE_DONE[b] too when
-the target is reached. A host that wants an edge for every event clears the
-bit first.
+enabled bit, or disables it, ``irq`` falls one cycle later. SATURATED[b]
+comes with TRANSFORM_DONE[b] of the same transform, and AVERAGE_DONE[b] too
+when the count becomes equal to the target. A host that wants an edge for
+every event clears the bit first.
 
 NCO_FREQ_A, NCO_FREQ_B, LOOP_CTRL, FREQ_A, FREQ_B
 -------------------------------------------------
@@ -697,8 +702,9 @@ cycle after the write.
 BAND_TARGET
 -----------
 
-Bits 15:0 hold the frame target. Averaging stops and AVERAGE_DONE is raised
-when the frame count reaches a non-zero target. 0 means no target.
+Bits 15:0 hold the frame target. Scheduled transforms stop while the frame
+count is at or above a non-zero target, and AVERAGE_DONE is raised (see
+IRQ_STATUS). 0 means no target.
 
 BAND_SCALE
 ----------
@@ -796,7 +802,12 @@ Where requests meet
      - The engine refuses it, and START_REFUSED[b] is set. The waiting start
        runs as planned.
    * - START and RESTART in one write
-     - Both pulses reach the engine in the same cycle, and both take effect.
+     - Both pulses reach the engine in the same cycle, and both take effect,
+       except in the case below.
+   * - START, or START and RESTART, in the cycle in which a waiting start
+       of the band is taken
+     - A START in the cycle in which a waiting start of the band is taken
+       is refused, and a RESTART in that cycle applies to the next pass.
    * - RESTART in the cycle a transform of the band ends
      - The restart wins, so the next pass writes in place.
    * - event and its clearing write in one cycle
@@ -805,10 +816,9 @@ Where requests meet
      - The flag stays set.
    * - host write of BAND_TARGET, BAND_SCALE or LOOP_CTRL while the engine
        or the loop runs
-     - The new value reaches the unit on the edge after the write. Which
-       pass of a running transform first uses a new BAND_SCALE is not
-       specified, so the host should change it between transforms of the
-       band.
+     - The new value reaches the unit on the edge after the write. The
+       engine takes BAND_SCALE when a transform starts, so a new value
+       applies from the next transform of the band.
    * - host read of BAND_STATUS, FREQ_A or FREQ_B
      - The value of the cycle in which the core side performs the read,
        which is up to 16 ``spi_sck`` periods before the first bit of word 0
@@ -825,8 +835,7 @@ Where requests meet
      - Everything is reset and CORE_RESET is cleared, so the core leaves
        reset when ``rst_n`` rises.
    * - ``rst_n`` or ``spi_cs_n`` during a frame
-     - The frame ends at once, as for a cut frame. ``rst_n`` also drops any
-       access in flight.
+     - The frame ends at once, as for a cut frame.
    * - two SPI frames
      - Strictly in order. A new frame's first access waits until the last
        access of the frame before has completed.

@@ -73,8 +73,8 @@ interval counter grows to 16 bits, and band 4 is transformed at offset 8,192
 of the intervals numbered 2 mod 65,536, that is once for every 512 new
 pairs at 50% overlap, as every band is. No slot of bands 1 to 3 falls in
 those intervals (transform unit, section Schedule). So every
-interval still holds at most two transforms, and each band is served within
-16,384 cycles in any alignment of the five bands' frames.
+interval still holds at most two transforms, and the band service of section
+Throughput and latency stays within 16,384 cycles.
 
 - The cell counts come from the synthesis script at commit ``c5366fa``, with
   the top parameter set to each value (the script's own count, in which
@@ -201,21 +201,28 @@ to its limit.
    * - Figure
      - Limit
      - Printed as
+     - Counted at the pins
    * - latency from an ADC word to the band-0 sample that it completes
      - at most 32 cycles, the same for every sample, every run and every reset
      - ``FIGURE latency_cycles``, ``FIGURE latency_spread_cycles``
+     - from the ``adc_clk`` edge at which the pad register samples the
+       completing word to the ``out_clk`` edge at which the board captures
+       the sample
    * - one transform with its window pass and averaging
      - at most 7,500 cycles
      - ``FIGURE transform_cycles``
+     - from the band-0 frame's closing stream word to the ``irq`` edge of
+       the transform-done event, for a transform at offset 0. At offset
+       8,192 the reference is that stream word plus 8,192 cycles.
    * - service of all bands between two band-0 frames at 50% overlap
      - within 16,384 cycles
      - ``FIGURE band_service_cycles``
+     - from the band-0 frame's closing stream word to the ``irq`` edge of
+       the last transform-done event of the interval
 
-The latency is counted from the ``adc_clk`` edge at which the pad register
-samples the completing ADC word (edge t) to the ``out_clk`` edge at which the
-board captures the sample (edge t+24). The front end is one fixed pipeline
-with no stalls or handshakes, and its stages are detailed in the front-end
-section.
+With the completing ADC word sampled at edge t, the board captures the
+sample at edge t+24. The front end is one fixed pipeline with no stalls or
+handshakes, and its stages are detailed in the front-end section.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +267,7 @@ come from the transform section.
    * - Pass
      - Cycles
    * - window, 1,024 points, giving way to host phases and band writes
-     - 1,092 to 1,130
+     - 1,092 to 1,128
    * - five radix-4 stages of 256 butterflies, 3 cycles each
      - 3,840
    * - averaging, 512 bins at 7 bins in 16 cycles
@@ -268,11 +275,11 @@ come from the transform section.
    * - drains between and after the passes
      - 30
    * - from the slot to ``ev_transform_done``
-     - 6,135 to 6,173
+     - 6,135 to 6,171
 
-The transform unit testbench measured both ends of that range, a held band
-and band 0 with live pairs. The chip figure comes from the top-level
-testbench.
+The range runs from a held band to band 0 with live pairs. The chip figure
+``transform_cycles`` (6,182) is counted at the pins as the first table gives
+it.
 
 A global counter splits time into intervals of 16,384 cycles. Band 0
 transforms at offset 0 of every interval and at most one other band at offset
@@ -282,8 +289,12 @@ engine is idle at every slot. A host start takes offset 8,192 of an interval
 that has no other slot. The slots, the live-pair rule after reset and after a
 hold, and the host start are specified in the transform section.
 
-The band service figure is measured at the pins, from the stream sample that
-closes a frame to the ``irq`` edge of that frame's transform-done event.
+Every interval serves band 0 and at most one other band. A band-0 frame
+closes with the last channel-B stream word launched before the window pass
+of the transform at offset 0 starts, which is two cycles after the slot. A
+band-3 or band-4 frame waits up to about 74,000 or 41,000 cycles for its
+slot, and no pair is lost, since each transform takes the band's newest
+1,024 pairs and the slots come once for every 512 new pairs.
 
 Units
 =====
@@ -462,15 +473,16 @@ first frame. The board must keep these rules:
 - ``spi_cs_n`` falls at least half an ``spi_sck`` period before the first
   rising edge of a frame.
 
-The memory contents are undefined at power-up. ``rst_n`` raises
-``mem_quiesce`` at once, so the macros keep their contents through a pad
-reset, except a write still in flight, which is dropped. A host core reset
-keeps them too, because ``mem_quiesce`` drops every macro enable before the
-reset asserts. In scan mode the core-reset bit no longer resets the core,
-but it still raises ``mem_quiesce``, so the memories hold while it is set. A transform that runs at that moment is lost. After any core reset
-the front end accepts words from the first channel-A word, the interval
-counter starts again from 0, and each band skips its scheduled transforms
-until it has stored 1,024 live pairs.
+The memory contents are undefined at power-up. They are undefined after
+``rst_n`` too, because the reset can meet a macro access at any time, so the
+host loads the window and the corrections again. A host core reset keeps
+them, because ``mem_quiesce`` drops every macro enable before the reset
+asserts. In scan mode the core-reset bit no longer resets the core, but it
+still raises ``mem_quiesce``, so the memories hold while it is set. A
+transform that runs at that moment is lost. After any core reset the front
+end accepts words from the first channel-A word, the interval counter starts
+again from 0, and each band skips its scheduled transforms until it has
+stored 1,024 live pairs.
 
 In scan mode every asynchronous reset comes from ``rst_n`` alone. The
 synchronizers are bypassed and the core-reset bit and ``spi_cs_n`` are

@@ -145,10 +145,13 @@ each frame below follows a pulse of ``rst_n``.
   the write pointer past the markers, and then reads them back after a
   reset. Every marker must be kept.
 
-A pulse of ``rst_n`` drops a host write that has not landed yet. A memory
-write lands at most 21 ``adc_clk`` edges after the rising ``spi_sck`` edge
-of its last bit: two synchronizer stages, capture, the access request, up to
-16 edges waiting for the host phase, and the write itself. While ``adc_clk``
+The markers are read back across pulses of ``rst_n``. This rests on the
+simulation models keeping the words, not on the chip, whose memory contents
+are undefined after ``rst_n`` (specification, Resets). In simulation a pulse
+of ``rst_n`` drops a host write that has not landed yet. A memory write
+lands at most 21 ``adc_clk`` edges after the rising ``spi_sck`` edge of its
+last bit: two synchronizer stages, capture, the access request, up to 16
+edges waiting for the host phase, and the write itself. While ``adc_clk``
 runs, the run therefore waits 21 edges after each frame before it pulses
 ``rst_n``. Only the last marker can still be in flight when its frame ends,
 so its read-back before CORE_RESET tells a write lost to that reset from an
@@ -457,12 +460,11 @@ Not checked
   told apart. RESTART clears the count, and nothing counts until the restart
   pass ends, so the count is always 0 at that point. The proofs under
   Mutants show this in functional mode.
-- The frame-marker check rests on the macros keeping their words over a
-  pulse of ``rst_n``, which the specification leaves undefined ("The memory
-  contents are undefined after rst_n", under Resets). The design keeps them,
-  because the pad reset raises ``mem_quiesce`` at once and every macro
-  enable falls with it. This reading should be confirmed in the
-  specification.
+- The frame-marker check reads memory words back across pulses of
+  ``rst_n``. It rests on the simulation models keeping the words, not on the
+  chip, whose memory contents are undefined after ``rst_n`` (specification,
+  Resets), because the reset can meet a macro access inside its setup or
+  hold window.
 - The 21-edge bound on a host memory write is read from the RTL. The
   interface description gives no bound on when a write lands, so a change
   of the crossing or the host phase can make the wait too short. The
@@ -773,9 +775,9 @@ before it at once, without the 200 ns pause of ``fa0cb61``, and its run ends
 after 20,191 edges against 20,251. The final netlist's bench came a few
 minutes later and had the pause. Without the pause, ``rst_n`` fell 40 ns
 after the last rising ``spi_sck`` edge of the marker frame, while the last
-marker's write still waited for its host phase. The interface description
-allows this, since ``rst_n`` drops any access in flight (Where requests
-meet). In these runs such a write lands about 130 ns after the edge.
+marker's write still waited for its host phase. The specification allows
+this, since the memory contents are undefined after ``rst_n`` (Resets). In
+these runs such a write lands about 130 ns after the edge.
 
 It is a fault of the bench alone. With the earlier edit rebuilt, the RTL
 fails in the same way (20,191 edges, word 47 at 0xFFFFFFFF from all ones),

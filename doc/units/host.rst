@@ -383,9 +383,20 @@ simulation its registers are reset only by the falling edge of their reset.
 A testbench that starts with ``rst_n`` already low and ``spi_cs_n`` already
 high never gives that edge, and the SPI registers keep their random start
 values. The testbench should start with ``rst_n`` high and ``spi_cs_n`` low,
-drop ``rst_n`` after time 0 and then raise ``spi_cs_n``. The ``adc_clk``
-registers are reset by the first clock edge during reset as well, so they
-need no such care.
+drop ``rst_n`` after time 0 and then raise ``spi_cs_n``.
+
+In a two-state simulation with random start values, registers on gated clocks
+are reset only by a falling edge of ``core_rst_n``, so the testbench releases
+the first pad reset with ``adc_clk`` running, lets the core leave reset
+(three edges) and asserts ``rst_n`` again. The gated clocks are stopped in
+reset, and when ``core_run`` starts low the first pad reset gives
+``core_rst_n`` no falling edge. The CIC combs, the CORDIC, the tracking loop,
+the stream format and pair registers and the band decimator's sums and pair
+registers then keep their start values, and the first samples and band words
+after the release are wrong. When the second stage of ``reset_sync`` starts
+low, the stream's pad registers also keep theirs until an ``adc_clk`` edge. A
+four-state simulation and the chip, where every clear is a level, need no
+such care.
 
 Unit test
 ~~~~~~~~~

@@ -41,7 +41,7 @@ band_frames                 out    16 x NUM_BANDS    frames averaged since resta
 band_start_pending          out    NUM_BANDS         a host start waits
 band_restart_pending        out    NUM_BANDS         the next averaging pass writes in place
 ev_transform_done           out    NUM_BANDS         pulse, a transform of the band ended
-ev_average_done             out    NUM_BANDS         pulse, the frame count reached the target
+ev_average_done             out    NUM_BANDS         pulse, the frame count became the target
 ev_start_refused            out    NUM_BANDS         pulse, a start came while one waited
 ev_saturated                out    NUM_BANDS         pulse with ev_transform_done, a value saturated
 hm_req                      in     1                 level, held until hm_ack
@@ -83,7 +83,7 @@ of it has written it.
 =====================  =========================================================  ===============
 Pass                   Work                                                       Cycles
 =====================  =========================================================  ===============
-window                 1,024 reads of frame and window, one product each          1,092 to 1,130
+window                 1,024 reads of frame and window, one product each          1,092 to 1,128
 drain                  last window write lands                                    6
 five stages            256 butterflies each, one every 3 cycles, no gap           3,840
 drain                  last butterfly write lands                                 9
@@ -91,14 +91,19 @@ averaging              512 bins, 7 bins in every 16 cycles                      
 drain                  last sum write lands                                       15
 =====================  =========================================================  ===============
 
-The window pass gives up every host phase (68 cycles) and one cycle for every
-pair that its own band stores meanwhile. A held band stores none, and band 0
-stores one every 32 cycles, which adds 38. The averaging pass gives up one
-bin slot in 16 cycles, as described under Host access. ``ev_transform_done``
-therefore rises 6,135 cycles after the slot of a held band, and 6,173 cycles
-after the slot of band 0 with live pairs. The second figure is the longest,
-against the specification's 7,500, and both were measured by the unit
-testbench (``tests/units/transform``, all three cases).
+The window pass gives up every host phase that falls in it (68 for a held
+band) and one cycle for every pair that its own band stores meanwhile. A held
+band stores none. On the chip band 0 stores 35 pairs in its pass, one every
+32 cycles, and with the host phases of the longer pass it ends 36 cycles
+after a held band's. The averaging pass gives up one bin slot in 16 cycles,
+as described under Host access. ``ev_transform_done`` therefore rises 6,135
+cycles after the slot of a held band, and 6,171 cycles after the slot of
+band 0 with live pairs, the longest, against the specification's 7,500.
+These are the figures of every transform in the top-level testbench's
+``workload``, ``bands`` and ``frames`` runs on the four-band RTL at
+``f64d220``, timed at the engine's ports. The unit testbench
+(``tests/units/transform``) feeds its live band at another phase of the
+host phases and measures 6,135 and 6,173.
 
 Window pass
 ~~~~~~~~~~~
@@ -311,7 +316,8 @@ skipped:
   released (the live-pair count, per band, saturating at 1,024),
 * the target is not 0 and the frame count has reached it.
 
-Each transform takes the band's newest 1,024 stored pairs.
+Each transform takes the band's newest 1,024 stored pairs, except after a
+hold that lands before its first read (see Hold).
 
 Host start
 ~~~~~~~~~~
@@ -330,20 +336,23 @@ Restart, target and frame count
 count. A transform takes the pending restart when it starts (clearing it),
 and its averaging pass then writes T in place of adding it. This is the only
 way that the sums are cleared. At the end of a transform the frame count
-becomes 1 after a restart pass, stays where it is while a restart is pending
-(one came during the pass), and otherwise counts up, saturating at 65,535.
-When the count reaches a non-zero target, ``ev_average_done[b]`` pulses with
-``ev_transform_done[b]``. A restart in the same cycle as the end of a
+stays at 0 while a restart is pending, becomes 1 after a restart pass, and
+otherwise counts up, saturating at 65,535. A restart during any pass, a
+restart pass included, leaves the count at 0. ``ev_average_done[b]`` pulses
+with ``ev_transform_done[b]`` only with the transform that makes the count
+equal to a non-zero target. A restart in the same cycle as the end of a
 transform wins.
 
 Hold
 ~~~~
 
 While ``band_hold[b]`` is high, the band's pairs are dropped (a buffered one
-too), its write pointer is 0 and its live-pair count is 0. The schedule keeps running. The
-host can load a frame at indices 0 to 1,023, and index 0 is the oldest pair
-of a transform started from a write pointer of 0. After the release, pairs
-are written from address 0 on.
+too), its write pointer is 0 and its live-pair count is 0. The schedule keeps
+running. The host can load a frame at indices 0 to 1,023, and index 0 is the
+oldest pair of a transform started from a write pointer of 0. A hold that
+lands after a slot and before the first read of its window pass makes that
+transform read from address 0. After the release, pairs are written from
+address 0 on.
 
 Frame buffer writes
 ~~~~~~~~~~~~~~~~~~~
@@ -380,13 +389,15 @@ Address           Target                                                 Notes
 0x1000-0x1FFF     u_frame[addr[11:10]], index addr[9:0]                  read and write
 0x2000-0x2FFF     u_accum[addr[11:10]], bin addr[9:1], half addr[0]      half 0 is [31:0]
 0x3000-0x31FF     u_window, w[addr[8:0]] in bits 15:0                    bits 31:16 read as 0
+0x5000-0x53FF     u_frame[4], index addr[9:0]                            five bands only
+0x6000-0x63FF     u_accum[4], bin addr[9:1], half addr[0]                five bands only
 ================  =====================================================  ======================
 
-A write to an accumulator word reaches only the correction (half 1, data bits
-31:16), under the bit mask. A write to half 0, and an access to a band at or
-above ``NUM_BANDS`` or to any other address, is acknowledged with no effect
-and reads as 0. A write returns 0 in ``hm_rdata``. The band field has two
-bits, so with five bands band 4 has no host address in this map.
+The band is {addr[14], addr[11:10]}. A write to an accumulator word reaches
+only the correction (half 1, data bits 31:16), under the bit mask. A write to
+half 0, and an access to a band at or above ``NUM_BANDS`` or to any other
+address, is acknowledged with no effect and reads as 0. A write returns 0 in
+``hm_rdata``.
 
 When the host meets the engine on one memory the outcome is as follows.
 
