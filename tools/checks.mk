@@ -28,11 +28,12 @@ XPROP_NETLIST ?= $(LACEWING_BUILD)/synth.v
 
 .PHONY: check-scan check-xprop-rtl check-xprop-netlist check-sim-cases
 
-# TRUNK VIA STAGE AS DEF
-# The ECO compare reads the stage's input and output databases as DEF.
+# METAL-ONLY STAGES AS DEF
+# The ECO compare reads the input and output databases of the trunk via and
+# ring space stages as DEF.
 ECO_BUILD := $(CHECKS_BUILD)/eco
 
-$(ECO_BUILD)/5_route.def $(ECO_BUILD)/5_5_trunk.def: $(ECO_BUILD)/%.def: $(LACEWING_BUILD)/%.odb
+$(ECO_BUILD)/5_route.def $(ECO_BUILD)/5_5_trunk.def $(ECO_BUILD)/5_6_rings.def: $(ECO_BUILD)/%.def: $(LACEWING_BUILD)/%.odb
 	mkdir -p $(ECO_BUILD)
 	echo "write_def $@.new" | $(ROUTER) -exit -no_init -threads 2 -db $< /dev/stdin \
 		> $@.log 2>&1 || (tail -20 $@.log; exit 1)
