@@ -42,13 +42,14 @@ early: $(LACEWING_BUILD)/placed.def
 # derivative's bench also runs at three bands, and the locked bench file on
 # the speed grade's vectors for 8 ns with its bad case, beside the four-band
 # chip's checks, with which they share no file. Then the host unit test, the
-# saturation bench on the RTL, the XOR's and the patch script's cases, and the
-# metal patch of the four-band chip derived and mapped on its placed base.
+# saturation bench on the RTL, the XOR's, the patch script's and the TopMetal2
+# space check's cases, and the metal patch of the four-band chip derived and
+# mapped on its placed base.
 .PHONY: test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125 derived-bench bench-125-checks
 
 test: derived-top derived-bench
 	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks host-unit \
-		xor-cases-small eco-patch-cases saturation-rtl
+		xor-cases-small eco-patch-cases saturation-rtl tm2-space-cases
 	$(MAKE) test-chip-lacewing5
 	$(MAKE) metal-patch-placed
 
@@ -178,6 +179,7 @@ own-checks:
 	$(MAKE) check-xprop-rtl || status=1; \
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(LACEWING_BUILD)/6_final.v || status=1; \
 	$(MAKE) checks-layout || status=1; \
+	$(MAKE) tm2-space || status=1; \
 	$(MAKE) check-views || status=1; \
 	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def || status=1; \
 	$(MAKE) eco-compare || status=1; \
@@ -189,12 +191,14 @@ pinout:
 	python3 scripts/pinout.py --def $(LACEWING_BUILD)/6_final.def --out $(PINOUT_DOC) \
 		--title "$(PINOUT_TITLE)" --command "make pinout$(if $(filter-out lacewing,$(DESIGN)), DESIGN=$(DESIGN))"
 
-# METAL-ONLY TRUNK VIA STAGE
-# The stage's input and output databases must hold the same components, pins,
+# METAL-ONLY TRUNK VIA AND RING SPACE STAGES
+# Each stage's input and output databases must hold the same components, pins,
 # connections and shapes below Metal1. The changed shapes of each metal and via
 # layer are counted.
-eco-compare: $(LACEWING_BUILD)/5_5_trunk.odb $(ECO_BUILD)/5_route.def $(ECO_BUILD)/5_5_trunk.def
+eco-compare: $(LACEWING_BUILD)/5_6_rings.odb $(ECO_BUILD)/5_route.def $(ECO_BUILD)/5_5_trunk.def \
+		$(ECO_BUILD)/5_6_rings.def
 	python3 scripts/eco_compare.py --before $(ECO_BUILD)/5_route.def --after $(ECO_BUILD)/5_5_trunk.def
+	python3 scripts/eco_compare.py --before $(ECO_BUILD)/5_5_trunk.def --after $(ECO_BUILD)/5_6_rings.def
 
 # Each bad case must fail for its own reason.
 ECO_CASES := $(ECO_BUILD)/cases
@@ -256,6 +260,21 @@ xor-cases:
 	grep -E '^gds_xor: FAIL, 1 of [0-9]+ compared layers differ: TopMetal1\.drawing 126/0 \(' \
 		$(XOR_CASES)/removed_topmetal1.log
 	@echo "GDS XOR cases: both good cases passed and both bad cases failed"
+
+# TOPMETAL2 WIDE-LINE SPACE CASES
+# Both bad cases must fail on the rule, and the three cases just outside it must pass.
+TM2_CASES := build/tm2_cases
+TM2_SPACE := $(PYTHON_EXE) scripts/tm2_space.py
+
+.PHONY: tm2-space-cases
+tm2-space-cases:
+	$(PYTHON_EXE) tests/cases/tm2/make_cases.py --out $(TM2_CASES)
+	for case in spaced short narrow; do $(TM2_SPACE) $(TM2_CASES)/$$case.gds || exit 1; done
+	! $(TM2_SPACE) $(TM2_CASES)/rings.gds > $(TM2_CASES)/rings.log
+	grep -x 'TM2.bR at (50.00, 10.50): space 3.000 um over 100.0 um' $(TM2_CASES)/rings.log
+	! $(TM2_SPACE) $(TM2_CASES)/wide_beside_narrow.gds > $(TM2_CASES)/wide_beside_narrow.log
+	grep -x 'TM2.bR at (25.50, 11.45): space 4.900 um over 51.0 um' $(TM2_CASES)/wide_beside_narrow.log
+	@echo "TopMetal2 space cases: the three good cases passed and both bad cases failed"
 
 # The same cases on a small chip of the kit's cells, for the landing check.
 xor-cases-small:

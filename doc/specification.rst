@@ -1456,6 +1456,13 @@ flow the same layout, so the base GDS can be rebuilt from committed files
 after the RTL has moved on. ``make signoff`` rebuilds the base, makes the
 change on it and signs the change off.
 
+The base also carries the ring space step of section Grid as built, which
+the release 1.4 build lacked. The step runs after routing and changes four
+TopMetal2 ring wires and nothing else, so against release 1.4's own layers
+the change of release 1.4.1 replaces TopMetal2 as well as the layers listed
+above. Against the base as ``make base`` now builds it, TopMetal2 stays as
+it is.
+
 Deriving the patch
 ------------------
 
@@ -1725,7 +1732,7 @@ straps with the sizes above, and finds the macros and their orientations in
 the database. It was measured on the placed design, before the clock tree, and
 on the routed one, with the typical Liberty and one toggle rate on every net,
 chosen so that the core draws the 60 mW design value. Each rail is fed at its
-six supply pads. Three points differ from the derivation.
+six supply pads. Four points differ from the derivation.
 
 - Each of the 6 VDD and 6 VSS pads joins the ring of its own net by a strap
   across the 30 um band, and the ring takes no other connection from the pad
@@ -1741,6 +1748,15 @@ six supply pads. Three points differ from the derivation.
   workload, so their width comes from the pads' pins, not from the current.
 - Every stripe reaches the ring of its net at both ends (26 TopMetal2 and 17
   TopMetal1 stripes of VDD, 26 and 16 of VSS).
+- On the north and south sides the two rings run side by side along the
+  whole edge, 3 um apart on TopMetal2, where the kit's recommended rule
+  TM2.bR asks for 5 um beside a line over 5 um wide along a run of more than
+  50 um. A metal-only step after routing (``flow/ring_space.tcl``) therefore
+  takes 1 um off the facing edge of each of these four ring wires, which
+  leaves them 8 um wide and 5 um apart. The vias on the rings keep their
+  full 9 um, so each stands 1 um out of the trimmed edge, over 42 um at most
+  on the four-band chip, below the rule's run. TopMetal1 has no such rule,
+  so the west and east rings stay 3 um apart.
 - The Liberty gives the clock, the flops and the SRAMs 60 mW on the routed
   design with no data toggling at all (28 mW in the SRAMs, against 14.1 mW in
   the estimate, because every macro is clocked in every cycle). The workload
@@ -1871,6 +1887,11 @@ The project's own scripts check what the sign-off command does not measure.
        XOR of the two GDS files finds no difference on any layer but Metal1
        to Metal5 and Via1 to Via4, and the saturation bench passes on the
        change's final netlist.
+   * - TopMetal2 wide-line space
+     - On the final GDS, no two TopMetal2 edges less than 5 um apart face
+       each other over a run of more than 50 um where one of them lies on a
+       line at least 5 um wide (the kit's rule TM2.bR, which the sign-off
+       DRC leaves out). The rule's values are read from the kit.
    * - utilization
      - Placed cells and macros cover 51.5% to 52.5% of the core.
    * - die and pads

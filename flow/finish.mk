@@ -11,7 +11,7 @@ else
 FINISH_BUILD := $(LACEWING_BUILD)/finish
 VIEWS_BUILD := $(LACEWING_BUILD)/views
 endif
-FINISH_ROUTED_DB ?= $(LACEWING_BUILD)/5_5_trunk.odb
+FINISH_ROUTED_DB ?= $(LACEWING_BUILD)/5_6_rings.odb
 FINISH_THREADS := 4
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_ENV := PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(KIT_KLAYOUT)
@@ -39,6 +39,20 @@ grid-ir: $(GRID_IR_DEF) flow/grid_ir.tcl
 		$(GRID_IR_OUT)/grid_ir.log
 	python3 scripts/supply_em.py --ir-dir $(GRID_IR_OUT) --def $(GRID_IR_DEF) \
 		| tee $(GRID_IR_OUT)/supply_em.log
+
+# CORE RING SPACE
+# Metal-only step on the routed database: the TopMetal2 rings give up the
+# strip of their facing edges that the kit's wide-line space lacks. On a
+# metal change, whose base has had it, the step changes nothing.
+.PHONY: rings
+rings: $(LACEWING_BUILD)/5_6_rings.odb
+
+$(LACEWING_BUILD)/5_6_rings.odb: $(LACEWING_BUILD)/5_5_trunk.odb flow/ring_space.tcl
+	mkdir -p $(LACEWING_BUILD)/logs
+	RINGS_ROUTED_DB=$< RINGS_DB=$@ \
+		$(ROUTER) -exit -no_init -threads $(FINISH_THREADS) flow/ring_space.tcl \
+		> $(LACEWING_BUILD)/logs/5_6_rings.log 2>&1 || (rm -f $@; tail -20 $(LACEWING_BUILD)/logs/5_6_rings.log; exit 1)
+	grep -E '^Ring' $(LACEWING_BUILD)/logs/5_6_rings.log
 
 # FINAL DATABASE
 final-db: $(LACEWING_BUILD)/6_final.def
@@ -90,6 +104,16 @@ drc: $(LACEWING_BUILD)/6_final.gds
 	for report in $(FINISH_BUILD)/drc/*.lyrdb; do \
 		echo "$$(grep -c '<item>' $$report) markers in $$(basename $$report .lyrdb)"; \
 	done | sort -rn | grep -v '^0 '; true
+
+# TOPMETAL2 WIDE-LINE SPACE
+# The kit's recommended rule TM2.bR asks for 5 um beside a TopMetal2 line
+# over 5 um wide, where the two run side by side for more than 50 um. The
+# sign-off's DRC leaves it out, and the kit's deck with recommended rules on
+# gives no marker between the two core rings at 3 um, so a script of our own
+# checks it on the final GDS. The GDS is read as it stands.
+.PHONY: tm2-space
+tm2-space:
+	$(PYTHON_EXE) scripts/tm2_space.py $(LACEWING_BUILD)/6_final.gds
 
 # HAND-OFF VIEWS
 # The router writes the netlists, the abstract and one timing model for each
