@@ -22,6 +22,7 @@ include flow/metal.mk
 include tools/checks.mk
 include tests/bench3.mk
 include tests/bench125.mk
+include tests/gain.mk
 
 # DERIVATIVE TOP
 # rtl/lacewing5.v is written from rtl/lacewing.v and must match it.
@@ -43,13 +44,13 @@ early: $(LACEWING_BUILD)/placed.def
 # the speed grade's vectors for 8 ns with its bad case, beside the four-band
 # chip's checks, with which they share no file. Then the host unit test, the
 # saturation bench on the RTL, the XOR's, the patch script's and the TopMetal2
-# space check's cases, and the metal patch of the four-band chip derived and
-# mapped on its placed base.
+# space check's cases, the window gain bench on the RTL and on its bad case,
+# and the metal patch of the four-band chip derived and mapped on its placed base.
 .PHONY: test-chip-lacewing test-chip-lacewing5 test-chip-lacewing_125 derived-bench bench-125-checks
 
 test: derived-top derived-bench
 	$(MAKE) -j 4 --output-sync=target test-chip-lacewing bench-3 test-chip-lacewing_125 bench-125-checks host-unit \
-		xor-cases-small eco-patch-cases saturation-rtl tm2-space-cases
+		xor-cases-small eco-patch-cases saturation-rtl tm2-space-cases gain-bench gain-cases
 	$(MAKE) test-chip-lacewing5
 	$(MAKE) metal-patch-placed
 

@@ -41,3 +41,12 @@ reason = "the per-channel saturation flags, connected on the spare cells of the 
 top = "lacewing_regs_tb"
 files = ["tb/lacewing_regs_tb.sv"]
 plusargs = ["+seed=1"]
+
+# WINDOW GAIN
+# The locked bench's window shifts are 1 and 2, so the top bit of the field
+# goes unseen. This bench runs two restarts of a held band at shifts of 8 and
+# more and compares the sums with the model.
+[[extra_bench]]
+top = "lacewing_gain_tb"
+files = ["tb/lacewing_gain_tb.sv"]
+plusargs = ["+seed=1"]

@@ -1,0 +1,125 @@
+import argparse
+import os
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+sys.path.insert(0, ROOT)
+
+from model import transform  # noqa: E402
+from model.make_vectors import MASK32, correction, hann_window  # noqa: E402
+
+OUT = os.path.join(ROOT, "tests", "cases", "gain")
+COMMAND = "model/make_gain.py"
+BAND = 1
+
+# FRAME
+# Phase A takes the top four bits of a draw (-8 to 7) and phase B adds a term
+# of -2 to 1, so that a gain of 2^11 still fits the 16-bit record.
+FRAME_SEED = 0x00A5C3E1
+A_SHIFT = 12
+B_SHIFT = 14
+
+# PASSES
+# Every pass restarts the sums. Bit 3 of ws is set in each, and the stage and
+# accumulate shifts keep the largest sum below 2^23 at any correction.
+PASSES = [
+    transform.band_scale_word(8, (1, 1, 1, 1, 1), 17),
+    transform.band_scale_word(12, (2, 2, 1, 1, 1), 21),
+]
+
+# COMPARED BINS
+BLOCK_BINS = 16
+BLOCK_STARTS = [16, 240, 480]
+MIN_SUM = 1024           # smallest max(|re|, |im|) allowed in a compared bin
+
+
+def frame_words(seed):
+    state = seed & MASK32
+    words = []
+    for _ in range(transform.N):
+        draws = []
+        for _ in range(2):
+            for _ in range(16):
+                state = (state >> 1) ^ (0xA3000000 if state & 1 else 0)
+            value = state & 0xFFFF
+            draws.append(value - 0x10000 if value & 0x8000 else value)
+        phase_a = draws[0] >> A_SHIFT
+        phase_b = (phase_a + (draws[1] >> B_SHIFT)) & 0xFFFF
+        words.append((phase_b << 16) | (phase_a & 0xFFFF))
+    return words
+
+
+def sums(word):
+    """(re, im) of a 64-bit accumulator word."""
+    re = transform.sext(word & 0xFFFFFF, 24)
+    im = transform.sext((word >> 24) & 0xFFFFFF, 24)
+    return re, im
+
+
+def restart_pass(frame, window, scale, compared, others):
+    """One pass with restart. Bins outside compared hold the correction others."""
+    state = [(correction(BAND, k) if k in compared else others) << 48 for k in range(transform.BINS)]
+    return transform.transform(frame, window, state, scale, 0, restart=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Settings and expected sums of the window gain testbench.")
+    parser.add_argument("--out", default=OUT, help="output folder (tests/cases/gain)")
+    options = parser.parse_args()
+
+    frame = frame_words(FRAME_SEED)
+    window = hann_window()
+    compared = [start + i for start in BLOCK_STARTS for i in range(BLOCK_BINS)]
+    if len(set(compared)) != len(compared) or max(compared) >= transform.BINS:
+        sys.exit(f"blocks at {BLOCK_STARTS} overlap or leave the 512 bins")
+
+    words = [FRAME_SEED, len(PASSES), len(BLOCK_STARTS)] + BLOCK_STARTS + window
+    for number, scale in enumerate(PASSES):
+        window_shift = scale & 0xF
+        if window_shift < 8:
+            sys.exit(f"pass {number}: ws {window_shift} leaves bit 3 clear")
+
+        # The bench writes only the compared corrections, and the others keep
+        # whatever the memory holds. A term saturates more readily as its
+        # correction grows, so passes at 0 and 0xFFFF bound every content.
+        low = restart_pass(frame, window, scale, compared, 0)
+        high = restart_pass(frame, window, scale, compared, 0xFFFF)
+        if low["saturated"] or high["saturated"]:
+            sys.exit(f"pass {number}: scale 0x{scale:08x} saturates "
+                     f"(others at 0: {low['saturated']}, at 0xFFFF: {high['saturated']})")
+        if any(low["accum"][k] != high["accum"][k] for k in compared):
+            sys.exit(f"pass {number}: compared sums depend on the other bins")
+        expected = [sums(high["accum"][k]) for k in compared]
+        sizes = [max(abs(re), abs(im)) for re, im in expected]
+        if min(sizes) < MIN_SUM:
+            sys.exit(f"pass {number}: a compared sum is only {min(sizes)} from zero, under {MIN_SUM}")
+        largest = max(max(abs(value) for value in sums(word)) for word in high["accum"])
+
+        # bit 3 of ws lost
+        faulty = restart_pass(frame, window, scale & ~0x8, compared, 0xFFFF)
+        same = [k for k in compared if faulty["accum"][k] == high["accum"][k]]
+        if same:
+            sys.exit(f"pass {number}: with ws {window_shift & 7} bins {same} give the same sums")
+        faulty_sizes = [max(abs(value) for value in sums(faulty["accum"][k])) for k in compared]
+
+        print(f"pass {number}: scale 0x{scale:08x}, ws {window_shift}, saturated {high['saturated']}, "
+              f"compared sums {min(sizes)} to {max(sizes)} from zero, largest sum {largest}")
+        print(f"pass {number}: with ws {window_shift & 7} every compared bin differs, "
+              f"sums {min(faulty_sizes)} to {max(faulty_sizes)} from zero")
+        words += [scale, int(high["saturated"])]
+        for k in compared:
+            words += [high["accum"][k] & MASK32, high["accum"][k] >> 32]
+
+    os.makedirs(options.out, exist_ok=True)
+    path = os.path.join(options.out, "gain.hex")
+    with open(path, "w") as handle:
+        handle.write(f"// generated by {COMMAND} from model/transform.py, do not edit\n")
+        handle.write("// frame seed, passes, blocks, first bin of each block, window, then per pass the scale word, "
+                     "the saturation flag and the sums of each block's bins (half 0, half 1)\n")
+        for word in words:
+            handle.write(f"{word:08x}\n")
+    print(f"{path}: {len(words)} words")
+
+
+if __name__ == "__main__":
+    main()
