@@ -1753,10 +1753,14 @@ six supply pads. Four points differ from the derivation.
   TM2.bR asks for 5 um beside a line over 5 um wide along a run of more than
   50 um. A metal-only step after routing (``flow/ring_space.tcl``) therefore
   takes 1 um off the facing edge of each of these four ring wires, which
-  leaves them 8 um wide and 5 um apart. The vias on the rings keep their
-  full 9 um, so each stands 1 um out of the trimmed edge, over 42 um at most
-  on the four-band chip, below the rule's run. TopMetal1 has no such rule,
-  so the west and east rings stay 3 um apart.
+  leaves them 8 um wide and 5 um apart. The vias and straps on the rings
+  keep their full size, so each stands 1 um out of the trimmed edge, over
+  42 um at most on the four-band chip, below the rule's run. A piece of the
+  strip shorter than the 2 um TopMetal2 spacing, between two of them or at a
+  wire's end, is kept, since the notch would break the spacing rule (one
+  such piece on the derivative's north ring lies between a strap and a via
+  0.61 um apart). TopMetal1 has no such rule, so the west and east rings
+  stay 3 um apart.
 - The Liberty gives the clock, the flops and the SRAMs 60 mW on the routed
   design with no data toggling at all (28 mW in the SRAMs, against 14.1 mW in
   the estimate, because every macro is clocked in every cycle). The workload

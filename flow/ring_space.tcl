@@ -96,28 +96,98 @@ foreach first $rings {
     }
 }
 
+# OWN-NET METAL ON TOPMETAL2
+# Wire boxes and the TopMetal2 boxes of vias, for the gaps that a trim leaves.
+proc net_boxes {net layer} {
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                if {[$sbox getTechLayer] eq $layer} {
+                    lappend boxes [list $sbox [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getTechVia]
+            }
+            lassign [$sbox getViaXY] vx vy
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend boxes [list $sbox [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
+                        [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
 # TRIM
-# The wire is drawn again with its old type and the trimmed box.
+# The wire is drawn again with its old type and the trimmed box. Where the
+# net's own vias and straps cover the removed strip, a piece of the strip
+# between two of them, or between one and the wire's end, is kept when it is
+# shorter than the layer's spacing, since a notch there would break it.
+set min_space [$layer getSpacing]
+set kept 0
 foreach box [dict keys $trims] {
     lassign [dict get $trims $box] swire cut
+    set net [$swire getNet]
     set x0 [$box xMin]
     set y0 [$box yMin]
     set x1 [$box xMax]
     set y1 [$box yMax]
+    set strips {}
     dict for {edge strip} $cut {
         switch $edge {
-            bottom { incr y0 $strip }
-            top { incr y1 -$strip }
-            left { incr x0 $strip }
-            right { incr x1 -$strip }
+            bottom { lappend strips [list x $x0 $y0 $x1 [expr {$y0 + $strip}]]; incr y0 $strip }
+            top { lappend strips [list x $x0 [expr {$y1 - $strip}] $x1 $y1]; incr y1 -$strip }
+            left { lappend strips [list y $x0 $y0 [expr {$x0 + $strip}] $y1]; incr x0 $strip }
+            right { lappend strips [list y [expr {$x1 - $strip}] $y0 $x1 $y1]; incr x1 -$strip }
         }
     }
     if {min($x1 - $x0, $y1 - $y0) < $rule_width} {
         utl::error FLW 594 "a trimmed ring wire would be under 5 um wide"
     }
+
+    # Pieces of each strip along its edge: covered by other metal of the net, or free
+    set fills {}
+    foreach strip $strips {
+        lassign $strip axis sx0 sy0 sx1 sy1
+        set covered {}
+        foreach other [net_boxes $net $layer] {
+            lassign $other owner ox0 oy0 ox1 oy1
+            if {$owner eq $box || $ox1 <= $sx0 || $ox0 >= $sx1 || $oy1 <= $sy0 || $oy0 >= $sy1} {
+                continue
+            }
+            if {$axis eq "x"} {
+                lappend covered [list [expr {max($ox0, $sx0)}] [expr {min($ox1, $sx1)}]]
+            } else {
+                lappend covered [list [expr {max($oy0, $sy0)}] [expr {min($oy1, $sy1)}]]
+            }
+        }
+        set start [expr {$axis eq "x" ? $sx0 : $sy0}]
+        set end [expr {$axis eq "x" ? $sx1 : $sy1}]
+        set free_from $start
+        foreach range [concat [lsort -integer -index 0 $covered] [list [list $end $end]]] {
+            lassign $range lo hi
+            if {$lo > $free_from && $lo - $free_from < $min_space} {
+                lappend fills [expr {$axis eq "x" ? [list $free_from $sy0 $lo $sy1] : [list $sx0 $free_from $sx1 $lo]}]
+            }
+            set free_from [expr {max($free_from, $hi)}]
+        }
+    }
+
     odb::dbSBox_destroy $box
     odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 RING
+    foreach fill $fills {
+        odb::dbSBox_create $swire $layer {*}$fill RING
+        incr kept
+        puts [format "Ring strip kept on [$net getName] at (%.2f %.2f %.2f %.2f), a gap under the %.2f um spacing" \
+            {*}[lmap value $fill {expr {$value / double($dbu)}}] [expr {$min_space / double($dbu)}]]
+    }
 }
-puts "Ring space: [llength $rings] ring wires on TopMetal2, $pairs pairs under 5 um, [dict size $trims] wires trimmed"
+puts "Ring space: [llength $rings] ring wires on TopMetal2, $pairs pairs under 5 um, [dict size $trims] wires trimmed, $kept strips kept"
 
 write_db $::env(RINGS_DB)
