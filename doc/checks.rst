@@ -4,7 +4,9 @@ Own sign-off checks
 The sign-off command does not measure four of the chip's targets: current
 density in the supply grid, the clock trunk, the scan chains and unknown
 control outputs after reset. A fifth script compares the metal-only trunk
-via stage with the database it starts from. The scripts below cover them. Each one
+via and ring space stages with the databases they start from, and a sixth
+holds the final GDS to the kit's wide-line space rule for TopMetal2, which
+the sign-off DRC did not flag on the core rings. The scripts below cover them. Each one
 exits non-zero with a line that starts with its name and ``FAIL`` when a target
 is missed, and also when an input is missing, cannot be parsed or holds
 nothing to judge. Each was seen to pass on a good input and to fail on a bad
@@ -27,10 +29,14 @@ one from ``tests/cases/checks``.
      - ``clock_trunk_width_ratio``, ``clock_trunk_min_cuts``,
        ``clock_trunk_rms_ratio``, ``clock_trunk_spacing_ratio``
    * - ``scripts/eco_compare.py``
-     - trunk via stage, no component, pin, connection or shape below Metal1
-       changed
+     - trunk via and ring space stages, no component, pin, connection or
+       shape below Metal1 changed
      - ``eco_changed_instances``, ``eco_changed_pins``,
        ``eco_changed_shapes_base``, ``eco_changed_shapes_metal``
+   * - ``scripts/tm2_space.py``
+     - no TopMetal2 space under 5 um beside a line of 5 um or more over a
+       parallel run of more than 50 um (the kit's rule TM2.bR)
+     - none; each space is printed with its place, gap and run
    * - ``tests/scan/run_scan.py`` with ``scan_shift_tb.sv``
      - every chain shifts a flush pattern in exactly its length
      - ``scan_failed_chains``
@@ -272,6 +278,41 @@ good case with one fault, and must fail on it.
    * - ``unknown_via``
      - a via that neither the DEF nor the LEF defines
      - ``via Via2_DC9X is defined neither in the DEF nor in the LEF``
+
+The ring space stage (``5_5_trunk.odb`` to ``5_6_rings.odb``) is compared
+the same way. On the four-band chip's base at commit ``35a9d69`` it removed
+4 TopMetal2 shapes and added 12 (the four trimmed rings and eight kept strip
+pieces), and changed nothing else. On each metal change it changes nothing.
+
+TopMetal2 wide-line space
+-------------------------
+
+The kit's recommended rule TM2.bR asks for 5 um between TopMetal2 lines
+where at least one is wider than 5 um and they run side by side for more
+than 50 um. Sign-off's DRC passed the core rings 3 um apart at releases 1.4
+and 1.4.1. The kit's own deck runs the rule with recommended rules on, but on
+the four-band chip's GDS with the rings 3 um apart (``run_drc.py
+--table=topmetal2``) it gave no marker, and neither did its check written the
+same way in KLayout's Python interface, so we do not rely on it for this
+rule.
+
+``make tm2-space`` runs ``scripts/tm2_space.py`` on the final GDS as one of
+the own checks. It reads the rule's space, width and run from the kit's rule
+values and the layer from the kit's layer table, merges TopMetal2, takes
+every space or notch under 5 um over a projected run of more than 50 um, and
+keeps those with an edge on a part of the metal that survives shrinking and
+growing by half the width. It fails on any such space, on a GDS with no
+TopMetal2 or more than one top cell, and on missing kit files.
+
+On the sealed GDS of the four-band chip's base before the ring space step it
+printed exactly the two spaces between the north and south rings, 3.000 um
+over 1,704 um, at (1189.92, 338.04) and (1189.92, 2992.14). After the step
+it passed on the final GDS of each chip's base. ``make tm2-space-cases``
+(landing check) writes five small cases from ``tests/cases/tm2/make_cases.py``.
+Two must fail with their one space printed: two 9 um lines 3 um apart over
+100 um, and a 9 um and a 2 um line 4.9 um apart over 51 um. Three must pass:
+9 um lines 5 um apart, 9 um lines 3 um apart over exactly 50 um, and 4.9 um
+lines 3 um apart.
 
 Floorplan rules
 ---------------

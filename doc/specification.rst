@@ -1894,8 +1894,9 @@ The project's own scripts check what the sign-off command does not measure.
    * - TopMetal2 wide-line space
      - On the final GDS, no two TopMetal2 edges less than 5 um apart face
        each other over a run of more than 50 um where one of them lies on a
-       line at least 5 um wide (the kit's rule TM2.bR, which the sign-off
-       DRC leaves out). The rule's values are read from the kit.
+       line at least 5 um wide (the kit's rule TM2.bR, which neither the
+       sign-off DRC nor the kit's deck flagged on the core rings 3 um apart).
+       The rule's values are read from the kit.
    * - utilization
      - Placed cells and macros cover 51.5% to 52.5% of the core.
    * - die and pads

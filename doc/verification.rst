@@ -899,6 +899,56 @@ them. Mutant 92 (91 on the derivative) changes a next state from a loadable
 state, as the script shows, but sign-off's mutant check runs benches on the
 RTL, which has no chains, so it stays a survivor.
 
+Window gain bench
+=================
+
+The locked bench sets window shifts (``ws``, BAND_SCALE bits 3:0) of 1 and 2
+only, so a window shift that lost its top bit passed every run. The window
+gain bench ``tb/lacewing_gain_tb.sv`` is an extra bench of the four-band
+chip in sign-off, so it counts for mutants and coverage, and the landing
+check runs it on the RTL (``make gain-bench``) and on its bad case (``make
+gain-cases``).
+
+It holds band 1 and loads over SPI the window of the frames run, the
+corrections of three blocks of 16 bins (16 to 31, 240 to 255, 480 to 495)
+and a 1,024-word frame whose phases lie between -8 and 7, small enough for a
+gain of 2^11. Two passes with restart follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - BAND_SCALE
+     - ``ws``, stage shifts, ``sa``
+     - Compared sums from zero (model)
+   * - 0
+     - 0x0011_1558
+     - 8; 1, 1, 1, 1, 1; 17
+     - 1,734 to 728,210
+   * - 1
+     - 0x0015_15AC
+     - 12; 2, 2, 1, 1, 1; 21
+     - 1,671 to 727,212
+
+Each pass checks the BAND_SCALE read-back, one ``irq`` edge at offset 14,328
+of its interval, TRANSFORM_DONE of band 1 alone with SATURATED equal to the
+model's flag (clear in both), ``irq`` low after the clearing write,
+BAND_STATUS at 1 with nothing pending, and both halves of the 48 bins
+against the model. ``model/make_gain.py`` writes the expected words to
+``tests/cases/gain/gain.hex``. The corrections of the other bins are
+whatever the memory holds, so the generator runs each pass with all of them
+at 0 and at 0xFFFF, and stops unless neither saturates and the compared
+bins agree. It also stops unless every compared bin differs when bit 3 of
+``ws`` is lost (sums of 0 to 13 there).
+
+On the RTL at commit ``e305988`` the run made 215 checks with no error in
+273,543 edges. On the copy made by
+``tests/cases/gain/xform.window_shift_3bits.sed`` (``window_shift`` from
+``scale[2:0]``) 96 of 96 words differed in each pass and the bench failed;
+the ``irq``, SATURATED and BAND_STATUS checks passed there. ``make
+gain-cases`` fails when the script changes nothing, the copy does not
+build, or the bench does not fail on the sums.
+
 Regenerating the vectors
 ========================
 

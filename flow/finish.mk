@@ -108,9 +108,9 @@ drc: $(LACEWING_BUILD)/6_final.gds
 # TOPMETAL2 WIDE-LINE SPACE
 # The kit's recommended rule TM2.bR asks for 5 um beside a TopMetal2 line
 # over 5 um wide, where the two run side by side for more than 50 um. The
-# sign-off's DRC leaves it out, and the kit's deck with recommended rules on
-# gives no marker between the two core rings at 3 um, so a script of our own
-# checks it on the final GDS. The GDS is read as it stands.
+# sign-off's DRC passed the two core rings 3 um apart, and the kit's deck with
+# recommended rules on gives no marker there either, so a script of our own
+# checks the rule on the final GDS. The GDS is read as it stands.
 .PHONY: tm2-space
 tm2-space:
 	$(PYTHON_EXE) scripts/tm2_space.py $(LACEWING_BUILD)/6_final.gds

@@ -324,3 +324,30 @@ timing unless the row says sign-off. Overflow is in global-route tracks.
      - 0
      - 0 counted, extra rules included; LVS clean; SIGNOFF PASS in both runs; 62.474 mW
      - 0.829
+   * - ``ring_space`` four-band chip (release 1.4.1 with the ring space step; clean build, ``make signoff`` with the record)
+     - 35a9d69
+     - sign-off, own checks, metal checks
+     - sign-off +0.250
+     - 0.000
+     - sign-off +0.098
+     - 0
+     - 0 counted, extra rules included; LVS clean; TopMetal2 space check passed; SIGNOFF PASS; 50.327 mW
+     - 0.793
+   * - ``ring_space`` derivative (as above, ``DESIGN=lacewing5``)
+     - 35a9d69
+     - sign-off, own checks, metal checks
+     - sign-off +0.577
+     - 0.000
+     - sign-off +0.079
+     - 0
+     - 0 counted, extra rules included; LVS clean; TopMetal2 space check passed; SIGNOFF PASS; 53.794 mW
+     - 0.857
+   * - ``ring_space`` speed grade (as above, ``DESIGN=lacewing_125``)
+     - 35a9d69
+     - sign-off, own checks, metal checks
+     - sign-off +0.186
+     - 0.000
+     - sign-off +0.101
+     - 0
+     - 0 counted, extra rules included; LVS clean; TopMetal2 space check passed; SIGNOFF PASS; 62.474 mW
+     - 0.829
